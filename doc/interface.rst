@@ -11,8 +11,8 @@ Spurge-CDEC interface datasheet
 ===========
 
 ``cdec_top`` decodes the coefficient partitions of one video frame with
-``ENGINES`` copies of the engine partition ``cdec_engine`` (8 as built). It
-fetches the partitions over a 256-bit AXI4 read master, takes tables, tile
+``ENGINES`` copies of the engine partition ``cdec_engine`` (6 as built, with
+66 SRAM macros). It fetches the partitions over a 256-bit AXI4 read master, takes tables, tile
 starts and commands on a 32-bit configuration link, returns decoded
 coefficients on one 64-bit stream per engine, and returns symbol counts,
 error records and the memory BIST result on a 128-bit count stream. The
@@ -120,19 +120,27 @@ header whose bits [31:28] give the operation.
    ====== ============== ============ ====================================================================
 
 A header with any other opcode is accepted and dropped. Table 3 of a
-TABLE_ROW is reserved and its payload is dropped. Mask bits of engines that
-are not built are ignored. Quantizer kinds are 0 luma DC, 1 luma AC,
-2 chroma DC and 3 chroma AC. A TILE_START address has bits [5:0] at zero,
-and the burst count is in units of 64 bytes.
+TABLE_ROW is reserved, and its four payload words are accepted and dropped.
+Mask bits of engines that are not built are ignored, and a TILE_START for
+such an engine is accepted and dropped. Quantizer kinds are
+0 luma DC, 1 luma AC, 2 chroma DC and 3 chroma AC. A TILE_START address has
+bits [5:0] at zero, and the burst count is in units of 64 bytes.
 
 4.2 Ordering and holds
 ----------------------
 
 Packets take effect in the order received. The decoder holds a packet, with
-``config_ready`` low, until it can take effect. The conditions are listed
-below. An engine is busy from the cycle its TILE_START is accepted, and from
-reset, until the top has received the engine's tile-done pulse and every
-read beat still outstanding for it has returned.
+``config_ready`` low, until it can take effect. It examines each header while
+``config_ready`` is low and raises ``config_ready`` in the next cycle only if
+the packet can take effect, so the header of a held packet is not accepted,
+and each header takes at least two cycles of the link. Payload words are
+accepted one a cycle. The hold conditions are listed below. An engine is
+busy from the cycle its TILE_START header is accepted, and from reset, until
+the top has received the engine's tile-done pulse and every read beat still
+outstanding for it has returned. BIST runs from the acceptance of
+BIST_START until its record has been passed to the count stream, and the
+merge runs from the acceptance of END_OF_FRAME until the 576th COUNT record
+has been transferred on the count port.
 
 .. table:: Packet holds
 
@@ -143,7 +151,7 @@ read beat still outstanding for it has returned.
    QUANT          BIST runs (busy engines accept it into their next-tile registers)
    TILE_START     the engine is busy, BIST runs or the merge runs
    END_OF_FRAME   any engine is busy, BIST runs or the merge runs
-   BIST_START     any engine is busy or the merge runs
+   BIST_START     any engine is busy, BIST runs or the merge runs
    ============== ========================================================================
 
 Because the hold is based on the busy mark and not on a returned idle level,
@@ -158,12 +166,16 @@ A TILE_START gives the engine a coefficient partition of ``burst count``
 the engine as its bitstream FIFO asks for them, round-robin over the engines
 that ask, with ARID equal to the engine index. Each 256-bit beat is passed
 to the engine as four 64-bit words, ``axi_rdata[63:0]`` first. A burst count
-of zero gives the engine an empty tile, which ends at once with status 2.
+of zero gives the engine an empty tile, which ends with status 2. Its error
+word is sent in answer to the engine's first burst request, so it cannot
+reach the engine ahead of the tile start. The last word of the tile's last
+burst is flagged last.
 
 A read beat whose RRESP is not OKAY ends that engine's tile with status 1.
-The beat's data and every later beat of that tile are discarded. When a tile
-ends for any reason, the arbiter issues no more bursts for it, discards the
-beats still to come for it, and releases the engine only when none is
+The beat's data and every later beat of that tile are discarded, and the
+engine receives one error word after the words of its earlier beats. When a
+tile ends for any reason, the arbiter issues no more bursts for it, discards
+the beats still to come for it, and releases the engine only when none is
 outstanding, so no beat of an old tile reaches the next one.
 
 ``axi_rready`` is low only while the two-entry read buffer is full.
@@ -187,6 +199,10 @@ Each tile ends with one TILE_END beat. Unused bits are zero.
    TILE_END  2         [17:16] status, [15:0] tile tag
    ========= ========= ====================================================================
 
+The BLOCK beat carries the plane and scan type as the engine used them, not
+as coded: plane 3 is sent as 2, and scan 3, or any scan of a 32x32 block, is
+sent as 0. A skipped block has end of block 0.
+
 Tile status is 0 for a tile that ended with its end-of-tile field, 1 for a
 bus error, 2 for an empty tile, and 3 when the tile data ran out before the
 end-of-tile field. Statuses 1 to 3 also send a TILE_ERROR record on the count
@@ -205,7 +221,8 @@ The count stream carries the records listed below, one per transfer.
    COUNT        1          [105:96] context, [16k+15:16k] sum of counter kind k (k = 0 to 4)
    SPILL        2          [114:112] engine, [105:96] context, [82:80] kind, [11:0] value (4095)
    TILE_ERROR   3          [114:112] engine, [17:16] status, [15:0] tile tag
-   BIST         4          [88] pass, [87:0] fail map, bit 11e + m for macro m of engine e
+   BIST         4          [88] pass, [87:0] fail map, bit 11e + m for macro m of engine e,
+                           zero for engines that are not built
    ============ ========== ====================================================================
 
 Counter kinds are 0 zero token, 1 one token, 2 token of two or more, 3 end
@@ -230,7 +247,7 @@ nearly full. No count is dropped or wrapped.
 8. Memory BIST
 ==============
 
-BIST_START runs March C- (10N, N = 256) on all 88 macros in parallel:
+BIST_START runs March C- (10N, N = 256) on all 66 macros in parallel:
 write 0 ascending; read 0 and write 1 ascending; read 1 and write 0
 ascending; read 0 and write 1 descending; read 1 and write 0 descending;
 read 0. Data words are all zeros or all ones. A macro with fewer than 256
@@ -284,13 +301,23 @@ path is split between the two levels.
 
 The fetch words, count records and coefficient beats that cross between the
 levels have no handshake in the cycle of transfer: a word or beat is taken
-in every cycle in which its valid is high. The engine asks for a burst only
+in every cycle in which its valid is high. An error word is sent with
+``fetch_valid`` and ``fetch_error`` both high. The engine asks for a burst only
 when its FIFO has room for it. For the count and coefficient streams, ready
 is a stop request: the engine sends only while its registered copy of ready
 is high, so at most two beats follow the cycle in which ready falls at the
-engine's pin. The top's receive FIFO for each stream holds two entries for
-each register stage of the ready round trip, and lowers ready while its free
-space is below that.
+engine's pin. The top's receive FIFO for each stream lowers ready while
+fewer than three entries are free, which leaves room for those two beats and
+for the one written in the cycle in which ready falls.
+
+Engine ``e`` sits in spine column ``e / 2``, counted from the west. The
+fetch words, configuration writes and BIST commands pass one register stage
+in each column, so they reach the engines of column ``c`` after ``c + 1``
+stages beyond the top's west-column registers. The engine's
+``fetch_request``, ``config_done``, ``bist_done`` and ``bist_fail`` return
+through the same number of stages. Fetch words and configuration writes take
+the same path length, so a word sent before a tile start always arrives
+before it.
 
 9.2 Configuration addresses
 ---------------------------
@@ -342,7 +369,15 @@ to every engine. Its fields are listed below.
 ``bist_fail`` bits are cleared when ``active`` rises and are set by any
 mismatch. Macro order is 0 probability, 1 scan, 2 Pareto, 3 to 7 counts 0
 to 4, 8 above nonzero flags, 9 and 10 the token caches. ``bist_done`` is high
-from the compare of the end command until ``active`` falls.
+from the compare of the end command until ``active`` falls. A compare read
+sets ``bist_fail`` four cycles after the command is at the engine's pins,
+and ``bist_done`` rises four cycles after the end command is, so every
+compare of the run is in ``bist_fail`` by the time ``bist_done`` is high.
+
+The controller sends one command a cycle. ``active`` rises with the first
+write of the run. The end command has operation valid at 0 and follows the
+last read. ``active`` falls once every engine's ``bist_done`` has returned and
+the BIST record has been passed to the count stream.
 
 9.4 Engine count records
 ------------------------

@@ -11,11 +11,11 @@ Spurge-CDEC specification
 =========
 
 ``cdec_top`` is the tile-parallel VP9 coefficient decoder of an 8K video
-decoder SoC. It holds ``ENGINES`` copies (8 as built, 6 to 8 accepted) of the
+decoder SoC. It holds ``ENGINES`` copies (6 as built, 6 to 8 accepted) of the
 engine partition ``cdec_engine``, each decoding whole tile columns at one
 binary decision per cycle, around a top that fetches the bitstream, decodes
 configuration packets, merges the engines' symbol counts and runs the memory
-BIST of all 88 SRAM macros. The block runs on one clock, ``core_clk``, at
+BIST of all its SRAM macros (11 per engine, 66 as built). The block runs on one clock, ``core_clk``, at
 800 MHz in ASAP7. The ports, packets and records are given in the interface
 datasheet.
 
@@ -60,6 +60,10 @@ first, in the order below.
 A block that is not skipped continues with its tokens, coded as in VP9 with
 the frame's probabilities and the contexts of section 2.3.
 
+The front end places every block at a multiple of its own size, so ``x4``
+and ``y4`` are multiples of ``1 << tx_size``. The engine's output for a
+block that is not aligned in this way is not specified.
+
 2.2 Boolean decoder
 -------------------
 
@@ -78,6 +82,11 @@ When fewer remain, the tile ends before that decision: with status 3 if the
 data ended with a last word, or with the error word's status (1 bus error,
 2 empty tile). A tile whose end_of_tile field is decoded first ends with
 status 0, whatever follows it.
+
+A tile that ends in the middle of a block keeps what that block has already
+produced. Every decision made has been counted, and a COEF beat has been
+sent for each token whose sign was decoded. The block sends no BLOCK beat,
+and the TILE_END beat follows.
 
 2.3 Token decoding
 ------------------
@@ -118,7 +127,10 @@ After a block, the above and left flags over its extent are set to 1 if it
 decoded at least one scan position and to 0 otherwise (and for a skipped
 block). A tile start clears all flags, and the left flags of all planes are
 also cleared when a luma block's ``y4 >> 4`` differs from the last luma
-block's.
+block's. The check is made after the luma block's header and before its
+first context. A tile start sets the remembered superblock row to 0, so the
+first luma block of a tile clears the left flags only when its ``y4 >> 4``
+is not 0.
 
 2.4 Dequantization
 ------------------
@@ -155,3 +167,38 @@ Each engine has eleven macros, listed below with the layout of their rows.
 The scan table holds ten orders at fixed rows: 4x4 default, column and row at
 rows 0, 2 and 4; 8x8 at rows 6, 12 and 18; 16x16 at rows 24, 46 and 68; and
 32x32 default at row 90.
+
+4. Partition budgets
+====================
+
+Every port of ``cdec_engine`` is registered inside the engine within about
+20 um of its pin, and the top registers the other end in the spine stage
+beside the engine. A port path is therefore one register, a short wire on
+each side of the pin, and one register. The path is split at the engine pin
+with half the period on each side, which is more than the 40% that each
+level must keep. Both levels count their budgets from the mean clock arrival
+at the engine's registers, to which the top balances its own flops.
+
+The budgets are listed below. They are the input and output delays of the
+engine's constraints, and the top's side of each path must meet the same
+figure.
+
+.. table:: Engine port budgets
+
+   ====================================================== ============ ============= ==============
+   Ports                                                  Modes        Minimum delay Maximum delay
+   ====================================================== ============ ============= ==============
+   core_rst_n, fetch\_, config\_, count\_, coef\_, bist\_ func, bist   0             625 ps
+   test\_                                                 func, bist   0             625 ps
+   every port but core_clk                                shift        0             2.5 ns
+   ====================================================== ============ ============= ==============
+
+Each side needs far less than its half. At the slow corner a port flop of the
+first synthesis takes about 80 ps from clock to output and 30 ps of setup,
+and a buffer with 20 um of wire takes about 30 ps. The launching side
+therefore uses about 110 ps and the capturing side about 60 ps, and neither
+exceeds 150 ps with the 30 ps of uncertainty and 5% derate. The rest covers
+the skew between the levels' registers, which the abstract can only estimate
+until the top's clock tree is built. The minimum delays are zero, so each
+level meets hold on its own and no hold repair at one level relies on delay
+at the other.
