@@ -158,6 +158,7 @@ module cdec_engine (
     engine_fetch_fifo u_fetch_fifo (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .test_scan_en  (test_scan_en),
         .fetch_data    (fetch_data),
         .fetch_valid   (fetch_valid),
         .fetch_last    (fetch_last),
@@ -283,6 +284,7 @@ module cdec_engine (
     engine_counts u_counts (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .test_scan_en  (test_scan_en),
         .event_valid   (event_valid),
         .event_context (event_context),
         .event_kinds   (event_kinds),
@@ -304,6 +306,7 @@ module cdec_engine (
     engine_dequant u_dequant (
         .clk              (core_clk),
         .rst_n            (rst_n),
+        .test_scan_en     (test_scan_en),
         .token_valid      (token_valid),
         .token_position   (token_position),
         .token_magnitude  (token_magnitude),

@@ -80,18 +80,49 @@ module engine_config (
     // Row staging and memory write pulses
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        for (int word = 0; word < 4; word++) begin
-            if (staging_hit && request_address[1:0] == 2'(word)) begin
-                staging[32 * word +: 32] <= request_data;
-            end
+    // Staging words, the row and the tile tag are written a few times per
+    // frame, so they sit behind clock gates instead of hold muxes.
+    for (genvar word = 0; word < 4; word++) begin : g_staging
+        logic        staging_clk;
+        logic [31:0] stored;
+
+        cdec_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (staging_hit & (request_address[1:0] == 2'(word))),
+            .test_enable (test_scan_en),
+            .gated_clk   (staging_clk)
+        );
+
+        always_ff @(posedge staging_clk) begin
+            stored <= request_data;
         end
-        if (prob_hit || scan_hit || pareto_hit) begin
-            write_row <= row;
-        end
-        if (tile_hit) begin
-            tile_tag <= request_data[15:0];
-        end
+
+        assign staging[32 * word +: 32] = stored;
+    end
+
+    logic row_clk;
+    logic tag_clk;
+
+    cdec_clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (prob_hit | scan_hit | pareto_hit),
+        .test_enable (test_scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    cdec_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (tile_hit),
+        .test_enable (test_scan_en),
+        .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+        write_row <= row;
+    end
+
+    always_ff @(posedge tag_clk) begin
+        tile_tag <= request_data[15:0];
     end
 
     always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module engine_counts (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_scan_en,
     input  logic        event_valid,
     input  logic [9:0]  event_context,
     input  logic [4:0]  event_kinds,
@@ -267,9 +268,15 @@ module engine_counts (
         assign full        = count == 12'd4094;
         assign spill[kind] = stage2_kinds[kind] & full;
 
+        // A dump read passes through unchanged. It never meets an event in
+        // the pipeline, so no forwarding hit can select another base.
         always_comb begin
-            updated_image[kind]                          = base;
-            updated_image[kind][12 * stage2_field +: 12] = full ? 12'd0 : count + 12'd1;
+            updated_image[kind] = base;
+            for (int field = 0; field < 5; field++) begin
+                if (stage2_kinds[kind] && stage2_field == 3'(field)) begin
+                    updated_image[kind][12 * field +: 12] = full ? 12'd0 : count + 12'd1;
+                end
+            end
         end
     end
 
@@ -295,17 +302,38 @@ module engine_counts (
         stage3_row <= clearing ? clear_row : stage2_row;
     end
 
+    // Both images of a kind only change with an update of that kind or a
+    // dump step, so each runs on its own gated clock.
     for (genvar kind = 0; kind < KINDS; kind++) begin : g_image
-        always_ff @(posedge clk) begin
-            if (stage2_dump) begin
-                stage3_image[kind] <= read_data[kind][59:0];
-            end else if (stage2_kinds[kind]) begin
-                stage3_image[kind] <= updated_image[kind];
-            end
-            if (stage3_kinds[kind] || dump_move) begin
-                history_image[kind] <= stage3_image[kind];
-            end
+        logic        image_clk;
+        logic        history_clk;
+        logic [59:0] image;
+        logic [59:0] history;
+
+        cdec_clock_gate u_image_gate (
+            .clk         (clk),
+            .enable      (stage2_dump | stage2_kinds[kind]),
+            .test_enable (test_scan_en),
+            .gated_clk   (image_clk)
+        );
+
+        cdec_clock_gate u_history_gate (
+            .clk         (clk),
+            .enable      (stage3_kinds[kind] | dump_move),
+            .test_enable (test_scan_en),
+            .gated_clk   (history_clk)
+        );
+
+        always_ff @(posedge image_clk) begin
+            image <= updated_image[kind];
         end
+
+        always_ff @(posedge history_clk) begin
+            history <= image;
+        end
+
+        assign stage3_image[kind]  = image;
+        assign history_image[kind] = history;
     end
 
     // ------------------------------------------------------------------------
@@ -438,23 +466,60 @@ module engine_counts (
     logic [3:0]  queue_write;
     logic [3:0]  queue_read;
     logic [4:0]  queue_count;
-    logic [3:0]  position_high;
-    logic [3:0]  position_error;
     logic        queue_send;
+    logic [19:0] low_entry;
+    logic [19:0] high_entry;
+    logic [19:0] error_entry;
 
-    assign position_high  = queue_write + 4'(push_low);
-    assign position_error = position_high + 4'(push_high);
+    assign low_entry   = {1'b0, 6'd0, record_context, low_kind};
+    assign high_entry  = {1'b0, 6'd0, record_context, 3'd4};
+    assign error_entry = {1'b1, record_tag, 1'b0, record_status};
 
-    always_ff @(posedge clk) begin
-        if (push_low) begin
-            queue_entries[queue_write] <= {1'b0, 6'd0, record_context, low_kind};
+    // The three pushes of one cycle go to consecutive entries, and an entry
+    // is clocked only when one of them lands on it. The enables are decoded
+    // from the write pointer and the push flags directly, not from the summed
+    // positions, to keep the adders off the clock-gate enable path.
+    logic [QUEUE_DEPTH-1:0] write_slot;
+
+    assign write_slot = QUEUE_DEPTH'(1) << queue_write;
+
+    for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
+        logic        gated_clk;
+        logic        slot_0;
+        logic        slot_1;
+        logic        slot_2;
+        logic        low_here;
+        logic        high_here;
+        logic        error_here;
+        logic [19:0] stored;
+
+        assign slot_0     = write_slot[index];
+        assign slot_1     = write_slot[(index + QUEUE_DEPTH - 1) % QUEUE_DEPTH];
+        assign slot_2     = write_slot[(index + QUEUE_DEPTH - 2) % QUEUE_DEPTH];
+        assign low_here   = push_low & slot_0;
+        assign high_here  = push_high & (push_low ? slot_1 : slot_0);
+        assign error_here = push_error & ((push_low & push_high & slot_2)
+                                        | ((push_low ^ push_high) & slot_1)
+                                        | (~push_low & ~push_high & slot_0));
+
+        cdec_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (low_here | high_here | error_here),
+            .test_enable (test_scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            if (error_here) begin
+                stored <= error_entry;
+            end else if (high_here) begin
+                stored <= high_entry;
+            end else begin
+                stored <= low_entry;
+            end
         end
-        if (push_high) begin
-            queue_entries[position_high] <= {1'b0, 6'd0, record_context, 3'd4};
-        end
-        if (push_error) begin
-            queue_entries[position_error] <= {1'b1, record_tag, 1'b0, record_status};
-        end
+
+        assign queue_entries[index] = stored;
     end
 
     always_ff @(posedge clk) begin
@@ -463,7 +528,7 @@ module engine_counts (
             queue_read  <= '0;
             queue_count <= '0;
         end else begin
-            queue_write <= position_error + 4'(push_error);
+            queue_write <= queue_write + 4'(push_low) + 4'(push_high) + 4'(push_error);
             if (queue_send) begin
                 queue_read <= queue_read + 4'd1;
             end
@@ -508,12 +573,17 @@ module engine_counts (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (queue_send) begin
-            count_record <= queue_record;
-        end else if (dump_send) begin
-            count_record <= dump_record;
-        end
+    logic record_clk;
+
+    cdec_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (queue_send | dump_send),
+        .test_enable (test_scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        count_record <= queue_send ? queue_record : dump_record;
     end
 
     // ------------------------------------------------------------------------
@@ -562,6 +632,9 @@ module engine_counts (
         if (rst_n) begin
             assert (32'(queue_count) + 32'(push_low) + 32'(push_high) + 32'(push_error)
                     <= QUEUE_DEPTH);
+        end
+        if (rst_n && stage2_dump) begin
+            assert (stage2_kinds == '0 && stage2_hit_next == '0 && stage2_hit_history == '0);
         end
         if (rst_n && event_valid) begin
             assert (event_kinds != 5'd0);

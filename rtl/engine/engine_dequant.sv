@@ -5,6 +5,7 @@
 module engine_dequant (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_scan_en,
     input  logic         token_valid,
     input  logic [9:0]   token_position,
     input  logic [14:0]  token_magnitude,
@@ -152,10 +153,22 @@ module engine_dequant (
 
     assign send = ready & (count != 5'd0);
 
-    always_ff @(posedge clk) begin
-        if (stage3_valid) begin
-            entries[write_pointer] <= formatted;
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+        logic        gated_clk;
+        logic [63:0] stored;
+
+        cdec_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (stage3_valid && write_pointer == 4'(index)),
+            .test_enable (test_scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            stored <= formatted;
         end
+
+        assign entries[index] = stored;
     end
 
     always_ff @(posedge clk) begin
@@ -201,10 +214,17 @@ module engine_dequant (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (send) begin
-            coef_data <= entries[read_pointer];
-        end
+    logic send_clk;
+
+    cdec_clock_gate u_send_gate (
+        .clk         (clk),
+        .enable      (send),
+        .test_enable (test_scan_en),
+        .gated_clk   (send_clk)
+    );
+
+    always_ff @(posedge send_clk) begin
+        coef_data <= entries[read_pointer];
     end
 
     // ------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module engine_fetch_fifo (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_scan_en,
     input  logic [63:0] fetch_data,
     input  logic        fetch_valid,
     input  logic        fetch_last,
@@ -61,10 +62,24 @@ module engine_fetch_fifo (
     // are dropped here.
     assign push = arrival_valid & tile_active;
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= {arrival_error, arrival_last, arrival_data};
+    // Each entry is clocked only in the cycle it is written, which replaces
+    // the hold mux in front of every stored bit.
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+        logic        gated_clk;
+        logic [65:0] stored;
+
+        cdec_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (push && write_pointer == 4'(index)),
+            .test_enable (test_scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+            stored <= {arrival_error, arrival_last, arrival_data};
         end
+
+        assign entries[index] = stored;
     end
 
     always_ff @(posedge clk) begin

@@ -114,8 +114,6 @@ module engine_walker_neighbours (
     logic [9:0]  start_one_b;
     logic [9:0]  start_two_a;
     logic [9:0]  start_two_b;
-    logic [9:0]  start_three_a;
-    logic [9:0]  start_three_b;
 
     function automatic logic [19:0] neighbours_of(input logic [9:0] position,
                                                   input logic [1:0] tx,
@@ -146,7 +144,6 @@ module engine_walker_neighbours (
     assign {entry_a, entry_b}             = neighbours_of(entry_position, size, order);
     assign {start_one_a, start_one_b}     = neighbours_of(row_first[1], size, order);
     assign {start_two_a, start_two_b}     = neighbours_of(row_first[2], size, order);
-    assign {start_three_a, start_three_b} = neighbours_of(row_first[3], size, order);
 
     assign upcoming_last = coefficient_after == coefficient_count;
     assign ready         = started && (entry_field != 4'd11 || second_valid);
@@ -171,6 +168,7 @@ module engine_walker_neighbours (
             size           <= tx_size;
             order          <= scan_type;
             next_row       <= base_row;
+            entry_field    <= 4'd3;
             first_valid    <= 1'b0;
             second_valid   <= 1'b0;
             fetch_request  <= 1'b1;
@@ -194,7 +192,10 @@ module engine_walker_neighbours (
                 end
             end
 
-            // Start of a block: rows base and base + 1, then entries 0 to 3
+            // Start of a block: rows base and base + 1, then entries 0 to 3.
+            // The entry field stays at 3 until the start step, so entry_a and
+            // entry_b are the neighbours of coefficient 3. No advance can
+            // come before then, because ready is low until started.
             fetch_request <= 1'b0;
             case (start_step)
                 2'd1: begin
@@ -213,14 +214,14 @@ module engine_walker_neighbours (
                         position_third       <= row_first[3];
                         coefficient_upcoming <= 10'd0;
                         coefficient_after    <= 11'd1;
-                        neighbour_a          <= start_three_a;
-                        neighbour_b          <= start_three_b;
-                        neighbour_a_match    <= {start_three_a == row_first[0],
-                                                 start_three_a == row_first[1],
-                                                 start_three_a == row_first[2]};
-                        neighbour_b_match    <= {start_three_b == row_first[0],
-                                                 start_three_b == row_first[1],
-                                                 start_three_b == row_first[2]};
+                        neighbour_a          <= entry_a;
+                        neighbour_b          <= entry_b;
+                        neighbour_a_match    <= {entry_a == row_first[0],
+                                                 entry_a == row_first[1],
+                                                 entry_a == row_first[2]};
+                        neighbour_b_match    <= {entry_b == row_first[0],
+                                                 entry_b == row_first[1],
+                                                 entry_b == row_first[2]};
                         entry_field          <= 4'd4;
                         started              <= 1'b1;
                         start_step           <= 2'd0;

@@ -6,7 +6,9 @@ ROOT     := ../..
 BUILD    := $(ROOT)/build/unit
 PLUSARGS :=
 
-COUNTS_FILES := $(ROOT)/rtl/macros/fakeregfile_128x64.sv \
+COUNTS_FILES := $(BUILD)/icg_model.sv \
+                $(ROOT)/rtl/common/cdec_clock_gate.sv \
+                $(ROOT)/rtl/macros/fakeregfile_128x64.sv \
                 $(ROOT)/rtl/engine/engine_bist_collar.sv \
                 $(ROOT)/rtl/engine/engine_regfile_128x64.sv \
                 $(ROOT)/rtl/engine/engine_counts.sv
@@ -27,7 +29,18 @@ endef
 
 all: counts collar
 
-counts:
+# Sign-off brings its own model of the clock-gate cell, so this one is
+# written into the build folder for the local runs only.
+$(BUILD)/icg_model.sv:
+	mkdir -p $(BUILD)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic enable_latched;' \
+	  '  always_latch if (!CLK) enable_latched = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latched;' \
+	  'endmodule' > $@
+
+counts: $(BUILD)/icg_model.sv
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/counts.vvp -s engine_counts_tb engine_counts_tb.sv $(COUNTS_FILES)
 	vvp -n $(BUILD)/counts.vvp $(PLUSARGS) > $(BUILD)/counts.log

@@ -36,6 +36,7 @@ module engine_counts_tb;
     engine_counts dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_scan_en  (1'b0),
         .event_valid   (event_valid),
         .event_context (event_context),
         .event_kinds   (event_kinds),
@@ -299,12 +300,17 @@ module engine_counts_tb;
     int triple_pushes;
     int queue_peak;
 
+    logic [15:0] triple_slots;
+
     always @(posedge clk) begin
         if (rst_n) begin
             forward_next      += $countones(dut.hit_next);
             forward_history   += $countones(dut.hit_history & ~dut.hit_next);
             double_spills     += (dut.push_low && dut.push_high);
             triple_pushes     += (dut.push_low && dut.push_high && dut.push_error);
+            if (dut.push_low && dut.push_high && dut.push_error) begin
+                triple_slots[dut.queue_write] = 1'b1;
+            end
             queue_peak         = (dut.queue_count > queue_peak) ? dut.queue_count : queue_peak;
         end
     end
@@ -446,6 +452,27 @@ module engine_counts_tb;
         end
     endtask
 
+    // Two spills and an error record in one cycle, starting at every queue
+    // entry, so each entry takes each of the three pushes across the wrap.
+    task automatic triple_push_sweep();
+        int          context_number;
+        logic [63:0] row;
+        for (int step = 0; step < 32; step++) begin
+            context_number = 500 + (step % 10);
+            wait_idle("sweep");
+            for (int kind = 3; kind < KINDS; kind++) begin
+                reference[context_number][kind] = 4094;
+                row = ram_row(kind, context_number / 5);
+                row[12 * (context_number % 5) +: 12] = 12'd4094;
+                set_ram_row(kind, context_number / 5, row);
+            end
+            while (!may_issue()) begin
+                quiet(1);
+            end
+            cycle(context_number, 5'b11000, 1'b1);
+        end
+    endtask
+
     task automatic random_traffic(int events, int hot_first, int hot_last, bit stalls);
         int issued;
         int context_number;
@@ -481,6 +508,7 @@ module engine_counts_tb;
         double_spills     = 0;
         triple_pushes     = 0;
         queue_peak        = 0;
+        triple_slots      = '0;
         spills_seen = 0;
         errors_seen = 0;
         dumping     = 1'b0;
@@ -492,6 +520,9 @@ module engine_counts_tb;
         directed_patterns();
         wait_idle("directed");
         drain("directed");
+        triple_push_sweep();
+        wait_idle("sweep");
+        drain("sweep");
         dump("directed", 1'b0);
 
         preload(140, 160);
@@ -532,8 +563,9 @@ module engine_counts_tb;
                  forward_next, forward_history);
         $display("double spills %0d, three records in one cycle %0d, queue peak %0d",
                  double_spills, triple_pushes, queue_peak);
+        $display("queue entries that took three records in one cycle %b", triple_slots);
         if (spills_seen < 100 || errors_seen < 10 || forward_next < 100 || forward_history < 100
-            || double_spills < 1 || queue_peak < 10) begin
+            || double_spills < 1 || queue_peak < 10 || triple_slots != 16'hFFFF) begin
             fail("stimulus missed a case");
         end
         if (failures == 0) begin
