@@ -258,6 +258,11 @@ cycles after the packet is accepted (about 2,600 cycles).
 BIST leaves every macro at zero. The count memories are therefore clear,
 and the probability, scan and Pareto tables must be loaded again.
 
+While ``test_mode`` is high, every macro pin is held inactive, also during a
+BIST run. A run in which ``test_mode`` is high long enough to skip a write
+of every macro (400 cycles from cycle 300 of the run, for example) ends with
+pass 0 and the fail bit of every built macro set.
+
 9. Engine partition ports
 =========================
 

@@ -202,3 +202,286 @@ the skew between the levels' registers, which the abstract can only estimate
 until the top's clock tree is built. The minimum delays are zero, so each
 level meets hold on its own and no hold repair at one level relies on delay
 at the other.
+
+The scan pins are the exception to the register at the top's end. An
+engine's chain can run from its ``test_scan_out`` pin straight to a top
+port, so outside shift mode the top gives its test pins a fifth of the
+period each, and such a path still fits in one cycle.
+
+5. Floorplan
+============
+
+5.1 Engine outline
+------------------
+
+The engine is 172.8 um wide and 127.44 um high, with its core 2.16 um inside
+each edge (168.48 x 123.12 um, 20,743 um2). Every size and macro position is
+a multiple of 2.16 um in y and of 0.108 um in x. The first is a common
+multiple of the row height (0.27 um) and the M4 pitch (0.048 um), and the
+second of the site (0.054 um) and the M1 and M3 pitch (0.036 um), so the
+macro pins stay on track in the mirrored copies of the north row.
+
+The outline follows from the utilization of the plan, which counts placed
+standard cells without taps, fill and decap, plus the macros, over the core.
+The clock tree and the hold buffers of about 1,500 SRAM inputs come after
+placement and add 2 to 5 points, so the core is sized for about 54% at
+placement and 56% or a little more at sign-off. The figures are listed below.
+
+.. table:: Engine area
+
+   ============================================== ============
+   Item                                           Area (um2)
+   ============================================== ============
+   standard cells of the synthesized netlist      5,210
+   scan flops, 6,993 x 0.073 um2 more per flop    510
+   placed cells after repair, 39,477 cells        5,646
+   macros, 2 x 1,404.5 + 702.2 + 5 x 280.9 +      5,618
+   3 x 234.1
+   core, 168.48 x 123.12 um                       20,743
+   utilization at placement                       54.3%
+   ============================================== ============
+
+The aspect ratio of the engine follows from the die of section 5.4. With
+ENGINES = 6 the die has three columns of width w and two rows of height h,
+and is 10.8 + 3w + 2 x 2.16 um wide and 2h + 21.6 um high. The 172.8 x
+127.44 um engine gives a die of 1.93:1. An exact 2:1 would need a 179.28 um
+wide engine at this height, which lowers the utilization to 52%, so the
+engine keeps the smaller outline and the die stays within the 1.8 to 2.2 of
+section 5.5.
+
+5.2 Macro placement
+-------------------
+
+All signal pins of every macro are on its left edge in M4, 462 um of pin
+edge in all. Only R0, MX, MY and R180 keep the macros' M4 supply stripes
+horizontal, so a pin edge faces east (MY) or west (R0), and the two core
+sides give only 123 um of it. The macros therefore stand in six columns,
+each pin edge facing rows of logic. From west to east the engine holds:
+
+1. a west column (MY) of count0 to count2 against the core edge,
+2. channel W1, 23.3 um wide,
+3. pair W: prob (R0) back to back with pareto and token0 (MY),
+4. the centre channel, 46.5 um wide beside pareto and 54.8 um beside
+   token0, which holds the decision loop, the probability cache and the
+   token walker,
+5. pair E: token1 (R0) back to back with scan (MY),
+6. channel E1, 23.3 um wide,
+7. an east column (R0) of count3, count4 and above_nz against the core
+   edge.
+
+The order follows the read budgets of the plan. The token caches and the
+Pareto table face the centre channel, the probability and scan tables face
+W1 and E1 and are one macro width from the loop, and the count tables and
+above_nz stand at the sides. The macros are found by master and instance
+name, and their positions are listed below (lower left corner of the
+bounding box).
+
+.. table:: Engine macro positions
+
+   ============ ==================== ====== ========== ==========
+   Instance     Macro                Orient x (um)     y (um)
+   ============ ==================== ====== ========== ==========
+   count0       fakeregfile_128x64   MY     2.160      2.160
+   count1       fakeregfile_128x64   MY     2.160      36.720
+   count2       fakeregfile_128x64   MY     2.160      71.280
+   prob         fakeram_256x128      R0     33.804     10.800
+   pareto       fakeram_256x64       MY     50.544     2.160
+   token0       fakeregfile_64x64    MY     50.544     45.360
+   token1       fakeregfile_64x64    R0     113.724    45.360
+   scan         fakeram_256x128      MY     122.148    10.800
+   count3       fakeregfile_128x64   R0     162.216    2.160
+   count4       fakeregfile_128x64   R0     162.216    36.720
+   above_nz     fakeregfile_64x64    R0     162.216    71.280
+   ============ ==================== ====== ========== ==========
+
+Rows stop 2.16 um beside and 1.08 um above and below every macro, and hard
+placement blockages hold the same areas. The 2.16 um at a pin edge is its
+escape channel, in which every pin leaves on M4 and drops to the rows
+beyond. The stacks end at least 20 um below the spine edge, which leaves a
+band across the full width for the port registers and the fetch FIFO.
+
+5.3 Engine pins
+---------------
+
+Every engine pin is on the north edge, the spine edge of the south row, on
+M3 and M5. The pins are grouped by interface from west to east as listed
+below. The clock pin is placed first, at the middle of the edge, so every
+copy offers it at the same place to the clock trunk.
+
+.. table:: Engine pin groups
+
+   ================================== ==================
+   Pins                               x (um)
+   ================================== ==================
+   test\_ and core_rst_n              10.4 to 24.2
+   bist\_                             24.2 to 41.5
+   config\_                           41.5 to 72.6
+   fetch\_                            72.6 to 84.7
+   core_clk (M5)                      86.41
+   coef\_                             88.1 to 127.9
+   count\_                            127.9 to 165.9
+   ================================== ==================
+
+Every register that takes an input port, or drives an output port, through
+at most three buffers is seeded in the 16 rows under the spine edge below
+its pin and held there through global placement. After placement each one
+is within 8.6 um of its pin, against the 20 um of section 4.
+
+5.4 Top outline
+---------------
+
+The top die is two rows of ENGINES/2 engine columns around a horizontal
+spine, with a west column for the top's ports and units. Its regions are
+listed below.
+
+.. table:: Top regions
+
+   ==================== =================== ==========================================================
+   Region               Size (um)           Holds
+   ==================== =================== ==========================================================
+   west column          10.8 x 276.48       AXI, configuration, count and test pins, fetch arbiter,
+                                            configuration decoder, BIST controller, merge root,
+                                            reset synchronizer
+   south engine row     3 x (172.8 x        engines 0, 2 and 4 in R0
+                        127.44)
+   spine                522.72 x 21.6       spine stages, coefficient FIFOs, count merge nodes,
+                                            clock trunk
+   north engine row     3 x (172.8 x        engines 1, 3 and 5 in MX, so both rows face the
+                        127.44)             spine
+   vertical channels    2.16                power and spacing only, under a hard blockage
+   ==================== =================== ==========================================================
+
+The die width is 10.8 + 3 x 172.8 + 2 x 2.16 = 533.52 um and its height
+2 x 127.44 + 21.6 = 276.48 um, an aspect ratio of 1.93. Each side is a
+multiple of 2.16 um, and every engine origin is too. The rows keep the
+engines' keep-out of 2.16 um beside and 1.08 um above and below every
+engine, which leaves 19.44 um of rows in the spine and 8.64 um in the west
+column, and the core stops 1.08 um short of the north and south edges.
+
+The spine is sized by the top's own cells, not by its wires. At its west
+end it carries about 350 wires, which take about 11 um at 70% use of M2, M4
+and M6. The top's own logic is 22,780 cells of about 3,500 um2 after
+synthesis and 4,000 um2 once placed and repaired. A 15.12 um spine with
+9,000 um2 of rows left no room to keep the coefficient FIFOs and the merge
+nodes beside their engines, and placement spread them into the west column.
+The 21.6 um spine gives 12,570 um2 of rows, which the top's cells fill to
+about 32%.
+
+AXI, configuration, count and test pins are on the west edge, on M4 and M6.
+AXI takes the north half of the edge and the others the south half, and the
+clock pin is on M6 at the height of the spine's middle. The six
+coefficient streams leave on the south edge on M7, each in its own half of
+its column at a pitch of 6 M7 tracks (0.384 um), so a north engine's stream
+crosses the spine and the south engine of its column on M7. Positions under
+an M7 strap of the grid, or within its spacing, are skipped, because a pin
+there would leave its wire no M7 track over the engine. The buffer that
+drives each of these pins stands in the spine straight above it, and the
+127 um wire down to the pin is kept out of repair, because no rows lie over
+the engine for buffers. The raw reset gates every valid and ready output,
+those on the south edge too, so ``core_rst_n`` enters at the south end of
+the west edge.
+
+5.5 Checks
+----------
+
+``scripts/check_floorplan.py`` holds a placed database to the rules of this
+section. Its limits are listed below.
+
+.. table:: Floorplan checks
+
+   ============================== ===========================================================
+   Check                          Limit
+   ============================== ===========================================================
+   engine utilization at place    53 to 59%
+   macro orientation              R0, MX, MY or R180, and fixed
+   macro keep-out                 a blockage 2.16 um beside and 1.0 um above and below, with
+                                  no cell inside once the placement is legal
+   pin edge                       rows within 6 um beyond the escape channel along at least
+                                  90% of the edge, and no macro in front of it
+   engine pins                    north edge, M3 or M5
+   top pins                       coefficient streams on the south edge on M5 or M7, the
+                                  rest on the west edge on M4 or M6
+   die aspect ratio               1.8 to 2.2, for ENGINES of the top (engine database: the
+                                  die computed from the outline)
+   engine rows                    ENGINES/2 in each row, north MX and south R0, channels
+                                  at most 10 um, spine within 2.16 um of 21.6 um
+   scan chains, once stitched     4 a level in the engine and 32 at the top, every scan flop
+                                  on a chain, lengths within 10%
+   routing layers                 signal routing to M6 in the engine and to M7 at the top
+   ============================== ===========================================================
+
+A check that cannot read its database fails.
+
+6. Power grid
+=============
+
+6.1 Engine
+----------
+
+The engine's grid is listed below. The M6 straps are the engine's supply
+pins.
+
+.. table:: Engine grid
+
+   ======= ============= =========== ========== =============================================
+   Layer   Width (um)    Pitch (um)  Direction  Use
+   ======= ============= =========== ========== =============================================
+   M1, M2  0.018         0.54        horizontal rails on the rows
+   M5      0.12          5.4         vertical   straps over the rows
+   M5      0.12          2.16        vertical   straps over each macro, on its M4 stripes
+   M6      0.288         5.4         horizontal straps and supply pins
+   ======= ============= =========== ========== =============================================
+
+The macros' M4 stripes run across their full width, so the 2.16 um straps
+give even an 8.36 um register file three VDD and VSS pairs, and the M6
+straps pick them up above. The engine's share of the drop is 0.5% of the
+supply.
+
+6.2 Top
+-------
+
+The top's grid is listed below. M1 to M6 serve only the west column and the
+spine. M7 runs over the whole die, and lands on the engines' M6 pins at
+every crossing.
+
+.. table:: Top grid
+
+   ======= ============= =========== ========== =============================================
+   Layer   Width (um)    Pitch (um)  Direction  Use
+   ======= ============= =========== ========== =============================================
+   M1, M2  0.018         0.54        horizontal rails in the west column and spine
+   M5      0.12          5.4         vertical   straps in the west column and spine
+   M6      0.288         5.4         horizontal straps in the west column and spine
+   M7      0.544         5.4         vertical   straps over the die and the engines
+   M8      1.6           12.5        horizontal mesh
+   M9      1.6           12.5        vertical   mesh, fed from the bumps
+   ======= ============= =========== ========== =============================================
+
+The vias from M6 to M7 are cut at a pitch of 78 nm and those from M8 to M9
+at 114 nm, because the default arrays break the V6 spacing rule and the
+layout's via check.
+
+The block is fed as by a bump array above it. Each rail has a bump every
+50 um in both directions, VSS offset by 25 um from VDD, and each bump is a
+16 um pad centred between two straps of its net. Its feed points are the
+four crossings of its net's M8 and M9 straps under the pad.
+``flow/common/power_sources.py`` writes these points from the top's grid as
+the sources of the IR-drop analysis. The top's share of the drop is 1.5% of
+the supply, with the 66 macros of six engines drawing 78 mW (0.53 W/mm2
+on the 0.148 mm2 die).
+
+7. Clocking
+===========
+
+``core_clk`` enters the top on the west edge at the middle of the spine's
+height, on M6, and runs as a trunk along the spine. It reaches every engine
+at its clock pin, which stands at the middle of the engine's spine edge
+(86.41 um from its west edge, M5) in both rows. The top's own registers are
+balanced to the engines' registers, not to their clock pins, and the
+engine's tree is planned at about 250 ps of insertion.
+
+Clock wires are estimated on M5 from placement on, because the platform's
+default clock estimate (51 mohm/um) is more than twice M5's. Clock gates
+are ICGx1 cells behind ``cdec_clock_gate``, with ``test_scan_en`` as their
+test enable, so every flop shifts. The SRAMs' clock pins hang on the
+register tree.

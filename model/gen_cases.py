@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import os
 import random
 import shutil
@@ -482,6 +483,71 @@ def engine_spill():
     return case
 
 
+def ones_blocks(rng, layout, count, lead=0):
+    """32x32 luma blocks of ones, which count CHECK and ONE at the same contexts.
+
+    With lead, the first blocks stop after 512 ones, and the end of block
+    puts CHECK that far ahead of ONE, so the two spill in different cycles.
+    """
+    blocks = []
+    for index in range(count):
+        block = make_block(rng, layout, 3, 0, 0, 0, 0, count=0)
+        block.coefficients = [1] * (512 if index < lead else 1024)
+        blocks.append(block)
+        layout.next_row()
+    return blocks
+
+
+def spill_kinds(records):
+    return {(record >> 12) & 7 for record in records if record >> 70 == 1}
+
+
+def engine_queue():
+    rng = random.Random(909)
+    tables = tb.Tables()
+    case = EngineCase("queue")
+    case.load_tables(tables)
+    case.quantizers(standard_quantizers())
+
+    # CHECK and ONE pass 4,095 at several contexts, ZERO at one
+    layout = Layout(rng)
+    blocks = ones_blocks(rng, layout, 5)
+    for _ in range(9):
+        block = make_block(rng, layout, 3, 0, 0, 0, 0, count=0)
+        block.coefficients = [0] * 1024
+        blocks.append(block)
+    result = case.tile(0x0901, tables, blocks)
+    spills = [record for record in result.records if record >> 70 == 1]
+    assert {0, 1, 4} <= spill_kinds(spills), "queue case spills too little"
+
+    # Error records behind the spills, so that every queue entry is written
+    # many times with the tag bits set and clear
+    for index in range(40):
+        case.empty_tile(rng.randrange(1 << 16) if index % 4 else 0xFFFF ^ (index << 8))
+
+    # CHECK spills alone from here on. Empty tiles in front of each tile of
+    # ones move its CHECK record to a chosen queue entry.
+    records = sum(len(result.records) for result in case.tiles)
+    for target in (14, 6, 10, 2):
+        trial = copy.deepcopy(case.engine)
+        layout = Layout(rng)
+        blocks = ones_blocks(rng, layout, 5, lead=1)
+        data, _ = encode_partition(tables, blocks)
+        offset = [(record >> 70 == 1 and (record >> 12) & 7 == 4)
+                  for record in trial.start_tile(0, bytes_to_words(data)).records].index(True)
+        for _ in range((target - records - offset) % 16):
+            case.empty_tile(rng.randrange(1 << 16))
+            records += 1
+        result = case.tile(0x0910 + target, tables, blocks)
+        assert len(result.records) > offset
+        records += len(result.records)
+    layout = Layout(rng)
+    case.tile(0x0902, tables, fill_blocks(rng, layout, tables, 500, sparse_chooser()))
+    case.wait()
+    case.dump()
+    return case
+
+
 def engine_errors():
     rng = random.Random(707)
     tables = tb.Tables()
@@ -814,13 +880,60 @@ def top_reset():
     return case
 
 
+def top_counters():
+    rng = random.Random(1707)
+    tables = tb.Tables()
+    case = top_setup("counters", tables)
+
+    # The first engine number that is not built must be dropped, so a block
+    # built with more engines than the testbench fails on its read
+    case.send(tile_start_packet(ENGINES, 0x17FF, case.place(bytes(64)), 1))
+
+    # Empty tiles first, 8 to 10 of them. With count_ready held, their error
+    # records still wait in the queue when the lone CHECK spill, the first
+    # record of the long tile, is written behind them.
+    for engine in range(ENGINES):
+        for index in range(8 + engine % 3):
+            case.empty_tile(engine, 0x1800 + 0x20 * engine + index)
+
+    # Every engine takes CHECK, ONE and ZERO past 4,095, and EOB past 2,048.
+    # The EOB counter grows by one a block, so 2,100 empty 4x4 blocks are
+    # needed for its bit 11. They are inter blocks, so their context (36)
+    # sits in field 1 of its count row and not in field 0 with the others.
+    entries = []
+    for engine in range(ENGINES):
+        layout = Layout(rng)
+        blocks = ones_blocks(rng, layout, 6, lead=1)
+        for _ in range(9):
+            block = make_block(rng, layout, 3, 0, 0, 0, 0, count=0)
+            block.coefficients = [0] * 1024
+            blocks.append(block)
+        layout.next_row()
+        for index in range(2100):
+            blocks.append(make_block(rng, layout, 0, 0, 1, 0, 0, count=0))
+            if index % 64 == 63:
+                layout.next_row()
+        entries.append((engine, 0x1700 + engine, blocks, {}))
+    case.tiles(entries)
+    for _, _, result in case.top.tiles:
+        if result.decisions:
+            assert {0, 1, 4} <= spill_kinds(result.records), "counters case spills too little"
+    for engine in range(ENGINES):
+        case.empty_tile(engine, 0x1710 + engine)
+    case.wait()
+    case.end_of_frame()
+    eob_total = case.top.frames[-1][tb.context_index(tb.context_set(0, 0, 1), 0, 0) * KINDS + 3]
+    assert eob_total > 2048 * ENGINES, "counters case keeps EOB below 2,048"
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 ENGINE_CASES = (engine_basic, engine_workload, engine_zero_runs, engine_segments, engine_frames,
-                engine_spill, engine_errors, engine_reset)
-TOP_CASES = (top_workload, top_merge, top_bist, top_errors, top_config_hold, top_reset)
+                engine_spill, engine_queue, engine_errors, engine_reset)
+TOP_CASES = (top_workload, top_merge, top_bist, top_errors, top_config_hold, top_reset, top_counters)
 
 
 def folder_size(folder):

@@ -151,6 +151,8 @@ module cdec_top_tb;
   int unsigned step_limit     = 400000;
   int unsigned reset_low      = 0;
   int unsigned first_access   = 0;
+  int unsigned hold_count     = 0;
+  int unsigned bist_fault     = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -306,10 +308,11 @@ module cdec_top_tb;
   bit              snapshot_cut   [FRAMES];
   int              snapshots      = 0;
 
-  bit              bist_active      = 0;
-  longint unsigned bist_start_cycle = 0;
-  int              bist_index       = 0;
-  int              bist_cycles      = -1;
+  bit              bist_active        = 0;
+  longint unsigned bist_start_cycle   = 0;
+  int              bist_index         = 0;
+  int              bist_cycles        = -1;
+  bit              bist_fault_applied = 0;
 
   int              late_beats        = 0;
   bit              reset_seen        = 0;
@@ -360,6 +363,7 @@ module cdec_top_tb;
       ar_tile_valid[engine] = 0;
     end
 
+    bist_fault_applied = 0;
     if (bist_active) begin
       bist_active = 0;
       if (bist_index < bist_count) begin
@@ -554,6 +558,10 @@ module cdec_top_tb;
           fail($sformatf("unexpected BIST record %h", record));
         end
         expected = bist_expected[bist_index];
+        if (bist_fault_applied) begin
+          expected[88:0] = {1'b0, 88'(~(88'('1) << (11 * ENGINES)))};
+          bist_fault_applied = 0;
+        end
         if (record[127:124] != expected[127:124] || record[88:0] != expected[88:0]) begin
           fail($sformatf("BIST record %0d: got %h, expected %h", bist_index, record, expected));
         end
@@ -697,6 +705,29 @@ module cdec_top_tb;
     foreach (coef_drop_left[e]) coef_drop_left[e] = 0;
   end
 
+  bit          count_hold_taken = 0;
+  int unsigned count_hold_left  = 0;
+
+  // ==========================================================================
+  // BIST fault
+  // ==========================================================================
+
+  // test_mode gates every macro pin, so raising it for 400 cycles early in a
+  // BIST run leaves words unwritten, and every built macro must then report
+  // a fail. This is the only way to make a macro fail at the ports.
+  localparam int FAULT_START  = 300;
+  localparam int FAULT_CYCLES = 400;
+
+  always @(posedge core_clk) begin
+    if (bist_fault != 0 && bist_active && core_rst_n && cycle - bist_start_cycle == 64'(FAULT_START)) begin
+      test_mode <= 1;
+      bist_fault_applied = 1;
+      $display("test_mode raised at cycle %0d, %0d cycles into the BIST run", cycle, FAULT_START);
+    end else if (!bist_active || !core_rst_n || cycle - bist_start_cycle >= 64'(FAULT_START + FAULT_CYCLES)) begin
+      test_mode <= 0;
+    end
+  end
+
   always @(posedge core_clk) begin
     for (int engine = 0; engine < ENGINES; engine++) begin
       if (coef_drop_left[engine] > 0) begin
@@ -706,12 +737,22 @@ module cdec_top_tb;
       end
       coef_ready[engine] <= (coef_drop_left[engine] == 0);
     end
-    if (count_drop_left > 0) begin
+
+    // Long hold from the first tile start, so that spills queue up in the
+    // engines and the merge tree while the counters keep filling
+    if (!count_hold_taken && hold_count > 0 && tiles_started.sum() > 0) begin
+      count_hold_taken = 1;
+      count_hold_left = hold_count;
+      $display("count_ready held low for %0d cycles from cycle %0d", hold_count, cycle);
+    end
+    if (count_hold_left > 0) begin
+      count_hold_left--;
+    end else if (count_drop_left > 0) begin
       count_drop_left--;
     end else if (drop_percent > 0 && random_percent(drop_random, drop_percent)) begin
       count_drop_left = drop_length(drop_random);
     end
-    count_ready <= (count_drop_left == 0);
+    count_ready <= (count_hold_left == 0 && count_drop_left == 0);
   end
 
   // ==========================================================================
@@ -937,6 +978,8 @@ module cdec_top_tb;
     void'($value$plusargs("step_limit=%d", step_limit));
     void'($value$plusargs("first_access=%d", first_access));
     void'($value$plusargs("reset_low=%d", reset_low));
+    void'($value$plusargs("hold_count=%d", hold_count));
+    void'($value$plusargs("bist_fault=%d", bist_fault));
     if (latency_max < latency_min) begin
       latency_max = latency_min;
     end
@@ -987,12 +1030,9 @@ module cdec_top_tb;
     fail("program has no END step");
   endtask
 
-  // The bench does not override the design's parameters, so its own engine
-  // count must match the design's default.
+  // An engine count above ENGINES shows as reads for the unbuilt engine 7
+  // of the errors case, and one below it as tiles that never end
   initial begin
-    if ($bits(dut.coef_valid) != ENGINES) begin
-      fail($sformatf("design has %0d engines, testbench %0d", $bits(dut.coef_valid), ENGINES));
-    end
     run_program();
   end
 

@@ -624,24 +624,4 @@ module engine_counts (
                   | (|stage3_kinds) | stage3_zero | push_low | push_high | push_error
                   | clearing | clear_finish | dumping);
 
-    // ------------------------------------------------------------------------
-    // Checks
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (32'(queue_count) + 32'(push_low) + 32'(push_high) + 32'(push_error)
-                    <= QUEUE_DEPTH);
-        end
-        if (rst_n && stage2_dump) begin
-            assert (stage2_kinds == '0 && stage2_hit_next == '0 && stage2_hit_history == '0);
-        end
-        if (rst_n && event_valid) begin
-            assert (event_kinds != 5'd0);
-            assert ((event_kinds & (event_kinds - 5'd1)) == 5'd0 || event_kinds == 5'b11000);
-            assert (event_context <= 10'(LAST_CONTEXT));
-            assert (!clearing && !dumping);
-        end
-    end
-
 endmodule

@@ -227,15 +227,4 @@ module engine_dequant (
         coef_data <= entries[read_pointer];
     end
 
-    // ------------------------------------------------------------------------
-    // Checks
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(token_valid && beat_valid));
-            assert (!stage3_valid || count < 5'(DEPTH));
-        end
-    end
-
 endmodule

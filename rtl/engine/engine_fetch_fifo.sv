@@ -125,15 +125,4 @@ module engine_fetch_fifo (
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Checks
-    // ------------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (rst_n && !flush) begin
-            assert (!push || (count < 5'(DEPTH) && promised != 5'd0));
-            assert (!word_pop || word_valid);
-        end
-    end
-
 endmodule

@@ -1,0 +1,89 @@
+# ============================================================================
+# setup.tcl : technology, libraries and parasitics for every stage
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir      $platform_dir/lef
+set lib_dir      $platform_dir/lib/NLDM
+set vt_tags      {L R SL}
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach tag $vt_tags {
+  read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach master $sram_masters {
+  read_lef $lef_dir/$master.lef
+}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# The SRAMs have a typical view only, so the same file serves every corner
+# and the constraints derate it by 10%.
+array set corner_code {slow SS typical TT fast FF}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+define_corners {*}$corners
+
+foreach corner $corners {
+  set code $corner_code($corner)
+  foreach tag $vt_tags {
+    set vt [dict get {L LVT R RVT SL SLVT} $tag]
+    foreach {group release} {AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz
+                             INVBUF 220122.lib.gz SEQ 220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_${release}
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+  if {[info exists ::env(BLOCK_LIBS_[string toupper $corner])]} {
+    foreach lib $::env(BLOCK_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and scan flops come only from the swap.
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *DC_ASAP7*}
+proc apply_dont_use {} {
+  foreach pattern $::dont_use_patterns {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+# The clock is routed on M5, which has 19 mohm/um against the platform's
+# 51 mohm/um clock estimate.
+proc set_parasitic_estimates {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {odb} {
+  read_db $odb
+  read_sdc $::env(SDC_FILE)
+  set_parasitic_estimates
+  apply_dont_use
+}
+
+proc save_stage {odb} {
+  file mkdir [file dirname $odb]
+  write_db $odb
+}
