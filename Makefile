@@ -8,7 +8,7 @@ PYTHON    ?= python3
 
 export FLOW_HOME
 
-.PHONY: all cases test mutants mutants-engine mutants-top synth-engine synth-top ci-flow early early-engine early-top signoff rebuild clean
+.PHONY: all cases test mutants mutants-engine mutants-top synth-engine synth-top placed ci-flow early early-engine early-top signoff rebuild clean
 
 all: signoff
 
@@ -92,6 +92,10 @@ synth-top: build/synth-top/cdec_top.v
 # ============================================================================
 
 -include flow/stages.mk
+
+# Both levels through detailed placement, with reports, abstracts and
+# pictures: the results recorded in runs/.
+placed: report-engine abstract-engine ci-flow-engine report-top check-floorplan
 
 # ============================================================================
 # Continuous integration

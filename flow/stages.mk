@@ -40,7 +40,7 @@ ENGINE_MAX_LAYER = M6
 ENGINE_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_SDC) \
              ENGINE_WIDTH=$(ENGINE_WIDTH) ENGINE_HEIGHT=$(ENGINE_HEIGHT) \
              PLACE_DENSITY=$(ENGINE_DENSITY) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(ENGINE_MAX_LAYER) \
-             LOOP_PATTERN='u_bool_decoder.range_less*'
+             LOOP_PATTERN='u_bool_decoder.range_after_*'
 
 $(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_NETLIST) $(ENGINE_SDC) flow/engine/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(ENGINE_ENV),flow/engine/floorplan.tcl)
