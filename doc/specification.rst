@@ -485,3 +485,96 @@ default clock estimate (51 mohm/um) is more than twice M5's. Clock gates
 are ICGx1 cells behind ``cdec_clock_gate``, with ``test_scan_en`` as their
 test enable, so every flop shifts. The SRAMs' clock pins hang on the
 register tree.
+
+8. Modes, reset and test
+========================
+
+The block has three modes, named as below in every constraint and limit.
+
+.. table:: Modes
+
+   ====== ========== ======================================================
+   Mode   core_clk   Held by case analysis
+   ====== ========== ======================================================
+   func   1.25 ns    test_mode 0, test_scan_en 0, collar select 0
+   bist   1.25 ns    test_mode 0, test_scan_en 0, collar select 1
+   shift  5.0 ns     test_mode 1, test_scan_en 1
+   ====== ========== ======================================================
+
+Flops are reset synchronously or not at all, because the scan flops of the
+library have no asynchronous reset. ``core_rst_n`` is synchronized by two
+flops, which ``test_mode`` bypasses so that scan controls the reset, and is
+then distributed through three register stages to the engines, which
+register it once more. Each engine writes zero to its 116 count rows after
+reset, and the top's ports open only when every engine has done so.
+
+The memory BIST runs March C- over all macros in parallel from one
+controller in the west column. Its command bus is pipelined through the
+spine stages to every engine, and each macro's collar compares its own read
+data, so only the fail flags return. The run takes 10 x 256 commands plus
+the bus latency, about 2,600 cycles against the 40,000 allowed.
+
+Every flop is swapped for its scan twin after the floorplan. Each engine has
+four chains on ``test_scan_in[3:0]`` and ``test_scan_out[3:0]``. With six
+engines the 24 engine chains cannot be balanced against 32 top-level chains,
+because each engine chain (about 1,750 flops) is longer than the mean of 32
+(about 1,510). The top's flops are therefore planned as three top-only
+chains plus a short segment ahead of each engine chain, giving 27 chains
+within a few flops of each other and leaving pins 27 to 31 unused. The
+chains are not stitched yet.
+
+9. SRAM path budgets
+====================
+
+A macro's read path is budgeted as in the reference on cooperative memory
+compilation and placement (section 2.1): clock to output, plus the wire
+delay of the Manhattan distance to the logic it serves, plus that logic,
+setup and margin, must fit the period. The budget is derived below.
+
+.. table:: SRAM read path budget at the slow corner
+
+   ============================================ ===========
+   Term                                         ps
+   ============================================ ===========
+   period                                       1,250
+   setup uncertainty                            -30
+   read, 218 ps typical with 10% derate         -240
+   capture setup                                -25
+   5% derate on the remaining path              -45
+   clock skew between macro and capture flop    -60
+   left for wire, bank mux and logic            850
+   ============================================ ===========
+
+Every read is registered before it is used, so the logic after a macro is a
+bank multiplexer at most, and the wire term dominates. The token caches and
+the Pareto memory, whose reads feed the next decision's candidates, stand
+beside the centre channel that holds the decision loop, the probability and
+scan memories next, and the count and above-flag memories at the core's
+edges. Write paths end at the collar gate and the macro's 50 ps setup. The
+SRAM timing views are typical only, so every figure that depends on them is
+an estimate.
+
+10. Size
+========
+
+The first synthesis of each level replaced the plan's estimates, and
+``ENGINES`` was set from them as the table below shows.
+
+.. table:: Cells at the first synthesis and the choice of ENGINES
+
+   ================================ ==========
+   Item                             Cells
+   ================================ ==========
+   cdec_engine, first synthesis     40,675
+   cdec_top own logic, estimate     21,500
+   block with 6 engines             265,550
+   block with 7 engines             306,225
+   block with 8 engines             346,900
+   ================================ ==========
+
+Six engines come nearest the specification's 206,000 cells, so ``ENGINES``
+is 6. The engine was then reduced by clock-gating its FIFO, queue and
+staging storage, which leaves the behaviour at every port unchanged, and
+the current counts are given in the run records. The die is two rows of
+three engines, and the engine's outline is chosen so that it stays about
+2:1 (section 5).

@@ -1030,8 +1030,8 @@ module cdec_top_tb;
     fail("program has no END step");
   endtask
 
-  // An engine count above ENGINES shows as reads for the unbuilt engine 7
-  // of the errors case, and one below it as tiles that never end
+  // A design with more engines than ENGINES reads for the unbuilt engine 6
+  // of the counters case, and one with fewer never ends some tiles
   initial begin
     run_program();
   end

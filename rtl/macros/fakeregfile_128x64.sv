@@ -16,9 +16,10 @@ module fakeregfile_128x64 (
 
     logic [63:0] memory [0:127];
 
-    // The collision check starts after eight cycles in a row with both ports
-    // idle. Until the design's reset has acted the pins carry no meaning, and
-    // that reset holds the ports idle for longer than eight cycles.
+    // The collision check starts after eight cycles in a row without a
+    // write. Until the design's reset has acted the pins carry no meaning, and
+    // that reset holds the write port idle for longer than eight cycles. The
+    // read enable is left out, so a read port that never idles is still checked.
     logic [3:0] idle_cycles;
 
     initial begin
@@ -26,7 +27,7 @@ module fakeregfile_128x64 (
     end
 
     always @(posedge rclk) begin
-        if (ren_in !== 1'b0 || wen_in !== 1'b0) begin
+        if (wen_in !== 1'b0) begin
             idle_cycles <= idle_cycles & 4'b1000;
         end else if (!idle_cycles[3]) begin
             idle_cycles <= idle_cycles + 4'd1;
