@@ -33,7 +33,7 @@ ENGINE_SDC     = constraints/cdec_engine.sdc
 # Outline for about 54% utilization at placement and 56% at sign-off, as
 # derived in the specification, section Floorplan.
 ENGINE_WIDTH     = 172.8
-ENGINE_HEIGHT    = 127.44
+ENGINE_HEIGHT    = 120.96
 ENGINE_DENSITY   = 0.62
 ENGINE_MAX_LAYER = M6
 
