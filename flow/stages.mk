@@ -63,6 +63,10 @@ $(ENGINE_DIR)/6_detail_place.odb: $(ENGINE_DIR)/5_global_place.odb flow/common/d
 $(ENGINE_DIR)/reports/place_summary.txt: $(ENGINE_DIR)/6_detail_place.odb flow/common/report_place.tcl
 	$(call run_stage,$(ENGINE_ENV) SIGNOFF_MODE=func INPUT_DB=$< REPORT_DIR=$(ENGINE_DIR)/reports,flow/common/report_place.tcl)
 
+# The bist and shift modes, timed on the same placement.
+$(ENGINE_DIR)/reports-%/place_summary.txt: $(ENGINE_DIR)/6_detail_place.odb flow/common/report_place.tcl
+	$(call run_stage,$(ENGINE_ENV) SIGNOFF_MODE=$* INPUT_DB=$< REPORT_DIR=$(ENGINE_DIR)/reports-$*,flow/common/report_place.tcl)
+
 # Constraint, macro and supply checks at global placement, for CI.
 $(ENGINE_DIR)/ci_checks.log: $(ENGINE_DIR)/5_global_place.odb flow/common/ci_checks.tcl
 	$(call run_stage,$(ENGINE_ENV) INPUT_DB=$<,flow/common/ci_checks.tcl)
@@ -86,7 +90,8 @@ $(ENGINE_DIR)/cdec_engine_placed.png: $(ENGINE_DIR)/6_detail_place.odb flow/comm
 
 floorplan-engine: $(ENGINE_DIR)/4_scan.odb
 place-engine:     $(ENGINE_DIR)/6_detail_place.odb
-report-engine:    $(ENGINE_DIR)/reports/place_summary.txt $(ENGINE_DIR)/cdec_engine_placed.png
+report-engine:    $(ENGINE_DIR)/reports/place_summary.txt $(ENGINE_DIR)/cdec_engine_placed.png \
+                  $(foreach mode,bist shift,$(ENGINE_DIR)/reports-$(mode)/place_summary.txt)
 abstract-engine:  $(ENGINE_VIEWS)
 ci-flow-engine:   $(ENGINE_DIR)/ci_checks.log
 	$(PYTHON) scripts/check_floorplan.py $(ENGINE_DIR)/5_global_place.odb
@@ -136,6 +141,9 @@ $(TOP_DIR)/6_detail_place.odb: $(TOP_DIR)/5_global_place.odb flow/common/detail_
 $(TOP_DIR)/reports/place_summary.txt: $(TOP_DIR)/6_detail_place.odb flow/common/report_place.tcl
 	$(call run_stage,$(TOP_ENV) SIGNOFF_MODE=func INPUT_DB=$< REPORT_DIR=$(TOP_DIR)/reports,flow/common/report_place.tcl)
 
+$(TOP_DIR)/reports-%/place_summary.txt: $(TOP_DIR)/6_detail_place.odb flow/common/report_place.tcl
+	$(call run_stage,$(TOP_ENV) SIGNOFF_MODE=$* INPUT_DB=$< REPORT_DIR=$(TOP_DIR)/reports-$*,flow/common/report_place.tcl)
+
 $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_pdn.odb flow/common/power_sources.py
 	$(PYTHON_EXE) flow/common/power_sources.py $< $@
 
@@ -144,7 +152,8 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 
 floorplan-top: $(TOP_DIR)/4_scan.odb
 place-top:     $(TOP_DIR)/6_detail_place.odb
-report-top:    $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/cdec_top_placed.png $(TOP_DIR)/power_sources.toml
+report-top:    $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/cdec_top_placed.png $(TOP_DIR)/power_sources.toml \
+               $(foreach mode,bist shift,$(TOP_DIR)/reports-$(mode)/place_summary.txt)
 
 check-floorplan: $(ENGINE_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(ENGINE_DIR)/6_detail_place.odb
