@@ -67,8 +67,8 @@ synth-engine: build/synth-engine/cdec_engine.v
 # Top
 # ----------------------------------------------------------------------------
 
-# The top's database and timing summary need the engine abstract. Before it
-# exists only the netlist is built, with the engine as a black box.
+# The top's netlist is built with the engine as a black box. Its database
+# and timing summary need the engine abstract, so they follow it.
 TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/build/synth-top
 TOP_RESULTS = build/synth-top/results/asap7/cdec_top/base
 
@@ -76,14 +76,15 @@ build/synth-top/cdec_top.v: $(call rtl_files,designs/cdec_top.json) designs/cdec
                             flow/top/config.mk constraints/cdec_top.sdc
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v
-ifneq ($(wildcard build/engine/cdec_engine.lef),)
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+build/synth-top/summary.txt: build/synth-top/cdec_top.v build/engine/cdec_engine.lef \
+                             build/engine/cdec_engine_slow.lib flow/synth/report.tcl
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_synth.odb build/synth-top/cdec_top.odb
 	cp $(TOP_RESULTS)/1_synth.sdc build/synth-top/cdec_top.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/synth/report.tcl RUN_LOG_NAME_STEM=1_4_synth_report
-	cp build/synth-top/reports/asap7/cdec_top/base/synth_summary.txt build/synth-top/summary.txt
-endif
-	cp $(TOP_RESULTS)/1_2_yosys.v $@
+	cp build/synth-top/reports/asap7/cdec_top/base/synth_summary.txt $@
 
 synth-top: build/synth-top/cdec_top.v
 
@@ -95,7 +96,7 @@ synth-top: build/synth-top/cdec_top.v
 
 # Both levels through detailed placement, with reports, abstracts and
 # pictures: the results recorded in runs/.
-placed: report-engine abstract-engine ci-flow-engine report-top check-floorplan
+placed: report-engine abstract-engine ci-flow-engine build/synth-top/summary.txt report-top check-floorplan
 
 # ============================================================================
 # Continuous integration

@@ -214,8 +214,8 @@ period each, and such a path still fits in one cycle.
 5.1 Engine outline
 ------------------
 
-The engine is 172.8 um wide and 127.44 um high, with its core 2.16 um inside
-each edge (168.48 x 123.12 um, 20,743 um2). Every size and macro position is
+The engine is 172.8 um wide and 120.96 um high, with its core 2.16 um inside
+each edge (168.48 x 116.64 um, 19,651 um2). Every size and macro position is
 a multiple of 2.16 um in y and of 0.108 um in x. The first is a common
 multiple of the row height (0.27 um) and the M4 pitch (0.048 um), and the
 second of the site (0.054 um) and the M1 and M3 pitch (0.036 um), so the
@@ -232,22 +232,20 @@ placement and 56% or a little more at sign-off. The figures are listed below.
    ============================================== ============
    Item                                           Area (um2)
    ============================================== ============
-   standard cells of the synthesized netlist      5,210
-   scan flops, 6,993 x 0.073 um2 more per flop    510
-   placed cells after repair, 39,477 cells        5,646
+   placed cells after scan and repair, 32,790     4,979
    macros, 2 x 1,404.5 + 702.2 + 5 x 280.9 +      5,618
    3 x 234.1
-   core, 168.48 x 123.12 um                       20,743
-   utilization at placement                       54.3%
+   core, 168.48 x 116.64 um                       19,651
+   utilization at placement                       53.9%
    ============================================== ============
 
 The aspect ratio of the engine follows from the die of section 5.4. With
 ENGINES = 6 the die has three columns of width w and two rows of height h,
 and is 10.8 + 3w + 2 x 2.16 um wide and 2h + 21.6 um high. The 172.8 x
-127.44 um engine gives a die of 1.93:1. An exact 2:1 would need a 179.28 um
-wide engine at this height, which lowers the utilization to 52%, so the
-engine keeps the smaller outline and the die stays within the 1.8 to 2.2 of
-section 5.5.
+120.96 um engine gives a die of 533.52 x 263.52 um, 2.02:1. The engine's
+height was taken down from 127.44 um once the clock-gated storage had
+shrunk its cells, which kept the width, and so the die's aspect ratio,
+within the 1.8 to 2.2 of section 5.5.
 
 5.2 Macro placement
 -------------------
@@ -284,11 +282,11 @@ bounding box).
    count0       fakeregfile_128x64   MY     2.160      2.160
    count1       fakeregfile_128x64   MY     2.160      36.720
    count2       fakeregfile_128x64   MY     2.160      71.280
-   prob         fakeram_256x128      R0     33.804     10.800
+   prob         fakeram_256x128      R0     33.804     8.640
    pareto       fakeram_256x64       MY     50.544     2.160
    token0       fakeregfile_64x64    MY     50.544     45.360
    token1       fakeregfile_64x64    R0     113.724    45.360
-   scan         fakeram_256x128      MY     122.148    10.800
+   scan         fakeram_256x128      MY     122.148    8.640
    count3       fakeregfile_128x64   R0     162.216    2.160
    count4       fakeregfile_128x64   R0     162.216    36.720
    above_nz     fakeregfile_64x64    R0     162.216    71.280
@@ -297,7 +295,7 @@ bounding box).
 Rows stop 2.16 um beside and 1.08 um above and below every macro, and hard
 placement blockages hold the same areas. The 2.16 um at a pin edge is its
 escape channel, in which every pin leaves on M4 and drops to the rows
-beyond. The stacks end at least 20 um below the spine edge, which leaves a
+beyond. The stacks end at least 13.9 um below the spine edge, which leaves a
 band across the full width for the port registers and the fetch FIFO.
 
 5.3 Engine pins
@@ -339,20 +337,20 @@ listed below.
    ==================== =================== ==========================================================
    Region               Size (um)           Holds
    ==================== =================== ==========================================================
-   west column          10.8 x 276.48       AXI, configuration, count and test pins, fetch arbiter,
+   west column          10.8 x 263.52       AXI, configuration, count and test pins, fetch arbiter,
                                             configuration decoder, BIST controller, merge root,
                                             reset synchronizer
    south engine row     3 x (172.8 x        engines 0, 2 and 4 in R0
-                        127.44)
+                        120.96)
    spine                522.72 x 21.6       spine stages, coefficient FIFOs, count merge nodes,
                                             clock trunk
    north engine row     3 x (172.8 x        engines 1, 3 and 5 in MX, so both rows face the
-                        127.44)             spine
+                        120.96)             spine
    vertical channels    2.16                power and spacing only, under a hard blockage
    ==================== =================== ==========================================================
 
 The die width is 10.8 + 3 x 172.8 + 2 x 2.16 = 533.52 um and its height
-2 x 127.44 + 21.6 = 276.48 um, an aspect ratio of 1.93. Each side is a
+2 x 120.96 + 21.6 = 263.52 um, an aspect ratio of 2.02. Each side is a
 multiple of 2.16 um, and every engine origin is too. The rows keep the
 engines' keep-out of 2.16 um beside and 1.08 um above and below every
 engine, which leaves 19.44 um of rows in the spine and 8.64 um in the west
@@ -364,8 +362,8 @@ and M6. The top's own logic is 22,780 cells of about 3,500 um2 after
 synthesis and 4,000 um2 once placed and repaired. A 15.12 um spine with
 9,000 um2 of rows left no room to keep the coefficient FIFOs and the merge
 nodes beside their engines, and placement spread them into the west column.
-The 21.6 um spine gives 12,570 um2 of rows, which the top's cells fill to
-about 32%.
+The 21.6 um spine and the west column give 12,462 um2 of rows, which the top's cells fill to
+about 32% (run 05).
 
 AXI, configuration, count and test pins are on the west edge, on M4 and M6.
 AXI takes the north half of the edge and the others the south half, and the
@@ -467,8 +465,8 @@ The block is fed as by a bump array above it. Each rail has a bump every
 four crossings of its net's M8 and M9 straps under the pad.
 ``flow/common/power_sources.py`` writes these points from the top's grid as
 the sources of the IR-drop analysis. The top's share of the drop is 1.5% of
-the supply, with the 66 macros of six engines drawing 78 mW (0.53 W/mm2
-on the 0.148 mm2 die).
+the supply, with the 66 macros of six engines drawing 78 mW (0.55 W/mm2
+on the 0.141 mm2 die).
 
 7. Clocking
 ===========

@@ -1,0 +1,38 @@
+..
+   ===========================================================================
+   runs.rst : table of the implementation runs
+   ===========================================================================
+
+########################
+Spurge-CDEC run records
+########################
+
+Every run that decided something is listed below, with a record of its own
+in this folder. Timing is at the slow corner (SS, 0.63 V, 100 C) in func
+mode with 5% derates and 30 ps setup uncertainty, on ideal clocks before
+the clock tree. Hold is not judged before the clock tree, and no run has
+reached detailed routing, so no DRC count exists yet.
+
+.. table:: Runs
+
+   === ============================ ============ ========= ========= ====== ========== ===== ============================
+   Run Level and change             Stage        WNS (ps)  TNS (ps)  Hold   Overflow   DRC   Area
+   === ============================ ============ ========= ========= ====== ========== ===== ============================
+   01  engine, first RTL            synthesis    -186.4    -16,142   -      -          -     40,675 cells, 10,816 um2
+   02  engine, carry-save loop      synthesis    -62.5     -1,313    -      -          -     33,943 cells
+   03  engine, clock-gated storage  synthesis    -62.5     -1,313    -      -          -     33,943 cells
+   04  engine, 172.8 x 127.44 um    placement    +137.2    0         -      -          -     32,945 cells, 51.2% (fails)
+   04  engine, 172.8 x 120.96 um    placement    +141.6    0         -      0          -     32,790 cells, 53.9%
+   05  top, 15.12 um spine          placement    -644      -         -      -          -     about 23,700 cells
+   05  top, 21.6 um spine           placement    +2.1      0         -      11,913     -     23,763 cells, 533.52 x 263.52 um
+   === ============================ ============ ========= ========= ====== ========== ===== ============================
+
+The records are:
+
+- ``01_first_synthesis.rst``: cell counts and the choice of six engines.
+- ``02_decision_loop.rst``: the decision loop in carry-save form.
+- ``03_engine_area.rst``: clock-gated storage in the engine.
+- ``04_engine_placement.rst``: the engine outline and placement.
+- ``05_top_placement.rst``: the top's spine and placement, and the open
+  global-route overflow.
+- ``06_benches_and_mutants.rst``: benches, coverage and mutants.
