@@ -126,9 +126,12 @@ signoff: build/engine/cdec_engine.gds build/top/cdec_top.gds
 	$(SIGNOFF) run signoff/cdec_engine.toml
 	$(SIGNOFF) run signoff/cdec_top.toml
 
+# Every result that the flow reaches today, from committed files. The
+# layouts that 'signoff' reads need the routing stage, which is not written
+# yet.
 rebuild: clean
 	$(MAKE) cases
-	$(MAKE) signoff
+	$(MAKE) placed
 
 clean:
 	rm -rf build/synth-engine build/synth-top build/engine build/top build/signoff
