@@ -367,17 +367,20 @@ about 32% (run 05).
 
 AXI, configuration, count and test pins are on the west edge, on M4 and M6.
 AXI takes the north half of the edge and the others the south half, and the
-clock pin is on M6 at the height of the spine's middle. The six
-coefficient streams leave on the south edge on M7, each in its own half of
-its column at a pitch of 6 M7 tracks (0.384 um), so a north engine's stream
-crosses the spine and the south engine of its column on M7. Positions under
-an M7 strap of the grid, or within its spacing, are skipped, because a pin
-there would leave its wire no M7 track over the engine. The buffer that
-drives each of these pins stands in the spine straight above it, and the
-127 um wire down to the pin is kept out of repair, because no rows lie over
-the engine for buffers. The raw reset gates every valid and ready output,
-those on the south edge too, so ``core_rst_n`` enters at the south end of
-the west edge.
+clock pin is on M6 at the height of the spine's middle. The six coefficient
+streams leave on the south edge on M7, each in its own half of its column at
+a pitch of 6 M7 tracks (0.384 um), so a north engine's stream crosses the
+spine and the south engine of its column on M7. Positions under an M7 strap
+of the grid, or within its spacing, are skipped, because a pin there would
+leave its wire no M7 track over the engine. The buffer that drives each of
+these pins stands in the spine straight above it, and the 121 um wire down
+to the pin is kept out of repair, because no rows lie over the engine for
+buffers. The engines leave M7 free, but the global router treats its top
+layer as blocked over any macro that obstructs the layer below. It is
+therefore run with M8 added at zero capacity, and with M7 not derated, so
+each stream runs straight down on M7 from its buffer to its pin. The raw
+reset gates every valid and ready output, those on the south edge too, so
+``core_rst_n`` enters at the south end of the west edge.
 
 5.5 Checks
 ----------

@@ -114,11 +114,18 @@ TOP_MAX_LAYER   = M7
 # M7 straps (offset, width, spacing, pitch), shared with the pin placement.
 TOP_M7_STRAPS   = 1.0 0.544 0.544 5.4
 
+# Global route derating by layer. Over the engines M7 carries only the
+# coefficient streams, and the router already removes the straps' tracks and
+# halves M7 there as a via transition layer. A further 30% left two tracks a
+# gcell and sent more than half of the streams along the south edge on M6, so
+# M7 is not derated again.
+TOP_ROUTE_ADJUSTMENT = M2-M6 0.3 M7 0.0
+
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
           BLOCK_LEFS=$(ENGINE_DIR)/cdec_engine.lef BLOCK_LIBS_SLOW=$(ENGINE_DIR)/cdec_engine_slow.lib \
           TOP_WEST_COLUMN=$(TOP_WEST_COLUMN) TOP_SPINE=$(TOP_SPINE) TOP_CHANNEL=$(TOP_CHANNEL) \
           PLACE_DENSITY=$(TOP_DENSITY) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-          TOP_M7_STRAPS='$(TOP_M7_STRAPS)'
+          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)'
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ENGINE_VIEWS) flow/top/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl)
