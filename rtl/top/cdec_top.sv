@@ -36,7 +36,9 @@ module cdec_top #(
 
     input  logic                  test_mode,
     input  logic                  test_scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0]           test_scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [31:0]           test_scan_out
 );
 
@@ -304,10 +306,11 @@ module cdec_top #(
     // ------------------------------------------------------------------------
 
     // Pins above the engine chains are kept for chains of top flops only.
-    // Until scan stitching places flops on them, each input pin is wired
-    // straight to its output pin so that no output floats.
+    // Their outputs are tied low until scan stitching places flops on them.
+    // A wire from pin to pin would be a path that the shift budgets of both
+    // pins, half the shift period each, cannot hold.
     if (4 * ENGINES < 32) begin : g_top_chains
-        assign test_scan_out[31:4 * ENGINES] = test_scan_in[31:4 * ENGINES];
+        assign test_scan_out[31:4 * ENGINES] = '0;
     end
 
     // ------------------------------------------------------------------------
