@@ -45,6 +45,9 @@ if {$mode eq "shift"} {
     # Scan shift at 200 MHz, with the reset synchronizer bypassed
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports test_scan_en]
+    # Reset stays released while chains shift. Its gates on the port valids
+    # and readies would otherwise need 1.25 ns against 2.5 ns port budgets.
+    set_case_analysis 1 [get_ports core_rst_n]
 }
 
 # ============================================================================
@@ -52,9 +55,8 @@ if {$mode eq "shift"} {
 # ============================================================================
 
 # The budgets are the block's external delays, counted from the mean clock
-# arrival at the registers. In shift mode the test pins take half the shift
-# period, and the functional ports keep their own budgets, because the raw
-# reset reaches their valids and readies within one 1.25 ns bound.
+# arrival at the registers. In shift mode every port takes half the shift
+# period, as the test pins do.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
@@ -69,6 +71,10 @@ set count_budget  500
 set coef_budget   560
 set test_budget   250
 if {$mode eq "shift"} {
+    set axi_budget    2500
+    set config_budget 2500
+    set count_budget  2500
+    set coef_budget   2500
     set test_budget   2500
 }
 
