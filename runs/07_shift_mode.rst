@@ -24,8 +24,12 @@ valids required -1,250 ps:
                           -2500.00 -1250.00   output external delay
                                   -1895.14   slack (VIOLATED)
 
-The specification gives a shift-mode budget to the test pins only, so the
-functional ports now keep their own budgets in every mode.
+Keeping the functional ports' own budgets in shift mode cured it at
+placement, but the early sign-off run then failed its sdc check, which holds
+every top port to half the shift period in shift mode. The reset is instead
+held released by case analysis in shift mode, where it must stay inactive
+while the chains shift, so the raw reset's gates leave shift-mode timing
+and every port keeps the 2.5 ns budget.
 
 The spare scan pins 24 to 31, which no engine chain uses, were wired from
 ``test_scan_in`` to ``test_scan_out`` so that no output floated. With 2.5 ns
@@ -38,7 +42,10 @@ stitching gives them chains of top flops.
    ====== =================== =====================
    Mode   Before              After
    ====== =================== =====================
-   func   +2.1 ps             see the runs table
-   bist   +2.1 ps             see the runs table
-   shift  -1,895.1 ps         see the runs table
+   func   +2.1 ps             +0.7 ps
+   bist   +2.1 ps             +0.7 ps
+   shift  -1,895.1 ps         +1,754.8 ps
    ====== =================== =====================
+
+The after figures are from the placement with the spare outputs tied low,
+whose shift report was rerun with the final constraints.

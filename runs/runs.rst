@@ -25,7 +25,21 @@ reached detailed routing, so no DRC count exists yet.
    04  engine, 172.8 x 120.96 um    placement    +141.6    0         -      0          -     32,790 cells, 53.9%
    05  top, 15.12 um spine          placement    -644      -         -      -          -     about 23,700 cells
    05  top, 21.6 um spine           placement    +2.1      0         -      11,913     -     23,763 cells, 533.52 x 263.52 um
+   05  top, M7 open to the router   global route +2.1      0         -      0          -     23,763 cells
+   07  top, spare scan pins tied    placement    +0.7      0         -      0          -     23,733 cells, 533.52 x 263.52 um
    === ============================ ============ ========= ========= ====== ========== ===== ============================
+
+The last placement of each level was timed in all three modes, as listed
+below (``build/*/reports*/place_summary.txt`` of ``make placed``).
+
+.. table:: Setup at placement by mode, SS, ideal clocks
+
+   ============ ============== ============== ==============
+   Level        func WNS / TNS bist WNS / TNS shift WNS / TNS
+   ============ ============== ============== ==============
+   cdec_engine  +141.6 / 0     +141.6 / 0     +2,301.2 / 0
+   cdec_top     +0.7 / 0       +0.7 / 0       +1,754.8 / 0
+   ============ ============== ============== ==============
 
 The records are:
 
@@ -33,6 +47,7 @@ The records are:
 - ``02_decision_loop.rst``: the decision loop in carry-save form.
 - ``03_engine_area.rst``: clock-gated storage in the engine.
 - ``04_engine_placement.rst``: the engine outline and placement.
-- ``05_top_placement.rst``: the top's spine and placement, and the open
-  global-route overflow.
+- ``05_top_placement.rst``: the top's spine, placement and global route.
 - ``06_benches_and_mutants.rst``: benches, coverage and mutants.
+- ``07_shift_mode.rst``: the top's shift-mode constraints and spare scan
+  pins.

@@ -29,22 +29,26 @@ reason.
 
 The table below gives the specification's targets against the figures
 measured so far, with the run that measured each (records in `runs/`).
+Placement figures come from `make placed` on a clean checkout: the engine
+at commit b019b3b, and the top at commit 6e4b02a, whose shift-mode report
+was rerun with the constraints of commit ce0976a. Bench, coverage and
+mutant figures come from `signoff` runs at commit 3211d35.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
 | Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
 | Memory BIST run                        | under 40,000 cycles   | 2,577                                      | 06                  |
-| Engine setup WNS at SS, func, placed   | 0 at sign-off         | +141.6 ps (loop +234.4 ps), ideal clocks   | 04                  |
-| Top setup WNS at SS, func, placed      | 0 at sign-off         | +2.1 ps, ideal clocks                      | 05                  |
+| Engine setup WNS at SS, func, placed   | 0 at sign-off         | +141.6 ps (loop +234.4 ps), ideal clocks (bist +141.6, shift +2,301.2) | 04 |
+| Top setup WNS at SS, func, placed      | 0 at sign-off         | +0.7 ps, ideal clocks (bist +0.7, shift +1,754.8) | 05, 07       |
 | Engine utilization                     | 56% at sign-off       | 53.9% at placement                         | 04                  |
 | Die aspect ratio                       | about 2:1             | 533.52 x 263.52 um, 2.02:1                 | 05                  |
-| SLVT share                             | at most 25%           | 6.8% (engine), 6.3% (top) at placement     | 04, 05              |
+| SLVT share                             | at most 25%           | 6.8% (engine), 6.3% (top) at placement     | 04, 07              |
 | Port register to pin, engine           | about 20 um           | at most 8.6 um                             | 04                  |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 32,790 placed         | 03, 04              |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 23,763 placed         | 01, 05              |
+| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 23,733 placed         | 01, 07              |
 | Mutants caught, all / control          | 26 of 30 / 14 of 20   | engine 29 / 18, top 26 / 16                | 06                  |
-| Top global route                       | no overflow           | 11,913 overflow on M3/M5                   | 05 (open)           |
+| Top global route                       | no overflow           | 0 overflow, streams on M7                  | 05                  |
 | Setup and hold with parasitics, modes  | no violation          | not run: no routed database                | -                   |
 | Static IR drop                         | 0.5% engine, 1.5% top | not run: no routed database                | -                   |
 | Scan chains                            | at most 32, within 10%| not stitched                               | -                   |
