@@ -406,8 +406,10 @@ section. Its limits are listed below.
                                   die computed from the outline)
    engine rows                    ENGINES/2 in each row, north MX and south R0, channels
                                   at most 10 um, spine within 2.16 um of 21.6 um
-   scan chains, once stitched     4 a level in the engine and 32 at the top, every scan flop
-                                  on a chain, lengths within 10%
+   scan chains, once stitched     4 in the engine, every scan flop on a chain, lengths within
+                                  10%; at the top the check still expects 32 chains and does
+                                  not follow a chain into the engines, so it is not yet run on
+                                  the stitched top
    routing layers                 signal routing to M6 in the engine and to M7 at the top
    ============================== ===========================================================
 
@@ -519,10 +521,31 @@ Every flop is swapped for its scan twin after the floorplan. Each engine has
 four chains on ``test_scan_in[3:0]`` and ``test_scan_out[3:0]``. With six
 engines the 24 engine chains cannot be balanced against 32 top-level chains,
 because each engine chain (about 1,750 flops) is longer than the mean of 32
-(about 1,510). The top's flops are therefore planned as three top-only
-chains plus a short segment ahead of each engine chain, giving 27 chains
-within a few flops of each other and leaving pins 27 to 31 unused. The
-chains are not stitched yet.
+(about 1,510). The top's flops therefore form three top-only chains plus a
+short segment ahead of each engine chain, giving 27 chains within a few
+flops of each other and leaving pins 27 to 31 unused, with their outputs
+tied low.
+
+The chains are stitched by location on the detailed placement
+(``make scan-engine scan-top``), and every chain's port pair and flops are
+written in shift order to ``scan_chains.txt``, the hand-off chain
+definition. Each flop's QN feeds the next flop's SI, so a chain inverts at
+every flop. The stitched lengths are listed below.
+
+.. table:: Scan chains
+
+   ================================== ======== ==============
+   Chains                             Count    Flops each
+   ================================== ======== ==============
+   engine chains                      4        1,751
+   top segment and engine chain       24       44 + 1,751
+   top-only chains (pins 24 to 26)    3        1,793 to 1,794
+   ================================== ======== ==============
+
+A shift simulation through every chain (``make scan-sim-engine
+scan-sim-top``) passes on the stitched netlists and fails on a broken
+chain. No lockup latch is placed yet where a segment enters an engine, and
+the scan enable is not buffered yet.
 
 9. SRAM path budgets
 ====================

@@ -20,7 +20,8 @@ define run_stage
 endef
 
 .PHONY: floorplan-engine place-engine report-engine abstract-engine ci-flow-engine \
-        floorplan-top place-top report-top check-floorplan
+        floorplan-top place-top report-top check-floorplan \
+        scan-engine scan-sim-engine scan-top scan-sim-top
 
 # ============================================================================
 # Engine
@@ -165,3 +166,37 @@ report-top:    $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/cdec_top_placed.p
 check-floorplan: $(ENGINE_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(ENGINE_DIR)/6_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(TOP_DIR)/6_detail_place.odb
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Stitched on the detailed placement, apart from the placed targets. The
+# netlist written beside each database is the one the shift simulation reads.
+# The top is simulated with Verilator, because Icarus took 8 minutes for one
+# engine alone and the top holds six.
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py
+
+$(ENGINE_DIR)/7_scan.odb: $(ENGINE_DIR)/6_detail_place.odb flow/common/scan_stitch.tcl
+	$(call run_stage,$(ENGINE_ENV) INPUT_DB=$< CHAIN_FILE=$(ENGINE_DIR)/scan_chains.txt \
+	  SCAN_NETLIST=$(ENGINE_DIR)/7_scan.v,flow/common/scan_stitch.tcl)
+
+$(ENGINE_DIR)/scan_chains.txt $(ENGINE_DIR)/7_scan.v: $(ENGINE_DIR)/7_scan.odb
+
+# The top's segments are sized from the engine's own chain lengths.
+$(TOP_DIR)/7_scan.odb: $(TOP_DIR)/6_detail_place.odb $(ENGINE_DIR)/scan_chains.txt flow/common/scan_stitch.tcl
+	$(call run_stage,$(TOP_ENV) INPUT_DB=$< CHAIN_FILE=$(TOP_DIR)/scan_chains.txt \
+	  ENGINE_CHAINS=$(ENGINE_DIR)/scan_chains.txt SYNC_FIRST='u_reset_sync.sync_first*' \
+	  SCAN_NETLIST=$(TOP_DIR)/7_scan.v,flow/common/scan_stitch.tcl)
+
+$(TOP_DIR)/scan_chains.txt $(TOP_DIR)/7_scan.v: $(TOP_DIR)/7_scan.odb
+
+scan-engine: $(ENGINE_DIR)/7_scan.odb
+
+scan-sim-engine: $(ENGINE_DIR)/7_scan.v $(ENGINE_DIR)/scan_chains.txt scripts/scan_shift_sim.py
+	$(SCAN_SIM) $(ENGINE_DIR)/7_scan.v $(ENGINE_DIR)/scan_chains.txt --module cdec_engine --work $(ENGINE_DIR)/scan_sim
+
+scan-top: $(TOP_DIR)/7_scan.odb
+
+scan-sim-top: $(TOP_DIR)/7_scan.v $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/7_scan.v scripts/scan_shift_sim.py
+	$(SCAN_SIM) $(TOP_DIR)/7_scan.v $(TOP_DIR)/scan_chains.txt --module cdec_top \
+	  --block $(ENGINE_DIR)/7_scan.v --simulator verilator --work $(TOP_DIR)/scan_sim

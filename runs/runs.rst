@@ -51,3 +51,4 @@ The records are:
 - ``06_benches_and_mutants.rst``: benches, coverage and mutants.
 - ``07_shift_mode.rst``: the top's shift-mode constraints and spare scan
   pins.
+- ``08_scan_chains.rst``: scan stitching and the shift simulation.
