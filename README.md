@@ -22,9 +22,10 @@ that cover them are in `doc/design_review.rst`, and the run records in
 
 The block is **not signed off**. Both levels are synthesized and placed at
 800 MHz, and their RTL passes the design, bench, coverage, mutant and
-gate-level (synthesized netlist) checks of the `signoff` command. Clock
-trees, scan stitching, routing, GDS and the layout checks are not built
-yet. Every check that is not met stands in `signoff/pending` with its
+gate-level (synthesized netlist) checks of the `signoff` command. The scan
+chains are stitched and shifted through in simulation, apart from the
+placed targets. Clock trees, routing, GDS and the layout checks are not
+built yet. Every check that is not met stands in `signoff/pending` with its
 reason.
 
 The table below gives the specification's targets against the figures
@@ -51,7 +52,7 @@ mutant figures come from `signoff` runs at commit 3211d35.
 | Top global route                       | no overflow           | 0 overflow, streams on M7                  | 05                  |
 | Setup and hold with parasitics, modes  | no violation          | not run: no routed database                | -                   |
 | Static IR drop                         | 0.5% engine, 1.5% top | not run: no routed database                | -                   |
-| Scan chains                            | at most 32, within 10%| not stitched                               | -                   |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes | 08   |
 | Gate-level BIST on final netlists      | pass, under 40,000    | not run: no final netlist                  | -                   |
 
 ## Tools
