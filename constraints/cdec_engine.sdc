@@ -68,6 +68,13 @@ if {$mode eq "bist"} {
     hold_collars 1
 }
 
+if {$mode eq "flow"} {
+    # Flow only. The test controls switch only in shift mode, whose period is
+    # four core clock periods, so repair times their fanout at that period.
+    set_multicycle_path -setup 4 -from [get_ports {test_mode test_scan_en}]
+    set_multicycle_path -hold  3 -from [get_ports {test_mode test_scan_en}]
+}
+
 if {$mode eq "shift"} {
     # Scan shift at 200 MHz, with the macros held disabled by test_mode
     set_case_analysis 1 [get_ports test_mode]

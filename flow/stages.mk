@@ -5,21 +5,47 @@
 OPENROAD     ?= openroad
 PYTHON       ?= python3
 PYTHON_EXE   ?= python3
-OPENROAD_RUN  = $(OPENROAD) -exit -no_init -threads 4
+KLAYOUT      ?= klayout
+THREADS      ?= 4
+ROUTE_THREADS ?= 8
+ROUTE_END_ITER ?= 64
 FLOW_DIR      = $(CURDIR)/flow
 
 COMMON_TCL = flow/common/setup.tcl flow/common/floorplan_util.tcl
 
 # Each stage writes its database and a log beside it, and shows the end of
-# the log when the tool fails.
+# the log when the tool fails. A third argument sets the thread count.
 define run_stage
 	@mkdir -p $(dir $@)
 	@echo "stage $(notdir $@)"
-	@$(1) OUTPUT_DB=$@ $(OPENROAD_RUN) $(2) > $(basename $@).log 2>&1 \
+	@$(1) OUTPUT_DB=$@ $(OPENROAD) -exit -no_init -threads $(or $(3),$(THREADS)) $(2) > $(basename $@).log 2>&1 \
 	  || (grep -v STA-1212 $(basename $@).log | tail -30; exit 1)
 endef
 
-.PHONY: floorplan-engine place-engine report-engine abstract-engine ci-flow-engine \
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# KLayout streams the final DEF with the cells' GDS. The SRAM macros have
+# only abstracts, so their cells are allowed to stay empty.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STDCELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STDCELL_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(STDCELL_LEFS) $(BLOCK_LEF_FILES) --reference-dir $(abspath $(dir $@))
+
+define stream_gds
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(2)/$(1).def \
+	  -rd in_files="$(3)" -rd seal_file="" -rd config_file="" -rd layer_map="" \
+	  -rd out_file=$@ -rd tech_file=$(2)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 || (tail -20 $(2)/gds.log; exit 1)
+endef
+
+.PHONY: power-sources floorplan-engine place-engine report-engine abstract-engine ci-flow-engine \
         floorplan-top place-top report-top check-floorplan \
         scan-engine scan-sim-engine scan-top scan-sim-top
 
@@ -73,14 +99,46 @@ $(ENGINE_DIR)/ci_checks.log: $(ENGINE_DIR)/5_global_place.odb flow/common/ci_che
 	$(call run_stage,$(ENGINE_ENV) INPUT_DB=$<,flow/common/ci_checks.tcl)
 
 # ----------------------------------------------------------------------------
+# Engine clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+# Hold is repaired at the slow and fast corners together, with 10 ps over
+# the constraints' uncertainty for flat timing across the levels.
+ENGINE_ROUTE_ENV = $(ENGINE_ENV) CORNERS='slow fast' HOLD_MARGIN=10 REPORT_DIR=$(ENGINE_DIR)/reports-route \
+                   ROUTE_END_ITER=$(ROUTE_END_ITER)
+
+$(ENGINE_DIR)/8_cts.odb: $(ENGINE_DIR)/7_scan.odb flow/common/cts.tcl
+	$(call run_stage,$(ENGINE_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
+
+$(ENGINE_DIR)/9_grt.odb: $(ENGINE_DIR)/8_cts.odb flow/common/grt.tcl
+	$(call run_stage,$(ENGINE_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/grt.tcl)
+
+$(ENGINE_DIR)/10_route.odb: $(ENGINE_DIR)/9_grt.odb flow/common/route.tcl
+	$(call run_stage,$(ENGINE_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(ROUTE_THREADS))
+
+$(ENGINE_DIR)/cdec_engine.odb: $(ENGINE_DIR)/10_route.odb flow/common/final.tcl
+	$(call run_stage,$(ENGINE_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)
+
+$(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/cdec_engine.v: $(ENGINE_DIR)/cdec_engine.odb
+
+$(ENGINE_DIR)/cdec_engine.spef: $(ENGINE_DIR)/cdec_engine.odb flow/common/spef.tcl
+	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
+
+$(ENGINE_DIR)/cdec_engine.gds: $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/klayout.lyt
+	$(call stream_gds,cdec_engine,$(ENGINE_DIR),$(STDCELL_GDS))
+
+$(ENGINE_DIR)/cdec_engine_final.png: $(ENGINE_DIR)/cdec_engine.odb flow/common/layout_picture.py
+	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
+
+# ----------------------------------------------------------------------------
 # Engine abstract
 # ----------------------------------------------------------------------------
-# The views are written from the latest engine database, one corner a
-# session, from constraints without a driving cell.
-ENGINE_ABSTRACT_DB = $(ENGINE_DIR)/6_detail_place.odb
+# The views are written from the final engine layout and its extracted
+# parasitics, one corner a session, from constraints without a driving cell.
+ENGINE_ABSTRACT_DB = $(ENGINE_DIR)/cdec_engine.odb
 
-$(ENGINE_DIR)/cdec_engine_%.lib: $(ENGINE_ABSTRACT_DB) flow/engine/abstract.tcl
-	$(call run_stage,$(ENGINE_ENV) CDEC_ABSTRACT=1 CORNERS=$* ABSTRACT_DIR=$(ENGINE_DIR) INPUT_DB=$<,flow/engine/abstract.tcl)
+$(ENGINE_DIR)/cdec_engine_%.lib: $(ENGINE_ABSTRACT_DB) $(ENGINE_DIR)/cdec_engine.spef flow/engine/abstract.tcl
+	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 CDEC_ABSTRACT=1 CORNERS=$* ABSTRACT_DIR=$(ENGINE_DIR) \
+	  SPEF_FILE=$(ENGINE_DIR)/cdec_engine.spef INPUT_DB=$<,flow/engine/abstract.tcl)
 
 $(ENGINE_DIR)/cdec_engine.lef: $(ENGINE_DIR)/cdec_engine_slow.lib
 
@@ -152,15 +210,59 @@ $(TOP_DIR)/reports/place_summary.txt: $(TOP_DIR)/6_detail_place.odb flow/common/
 $(TOP_DIR)/reports-%/place_summary.txt: $(TOP_DIR)/6_detail_place.odb flow/common/report_place.tcl
 	$(call run_stage,$(TOP_ENV) SIGNOFF_MODE=$* INPUT_DB=$< REPORT_DIR=$(TOP_DIR)/reports-$*,flow/common/report_place.tcl)
 
-$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/2_pdn.odb flow/common/power_sources.py
-	$(PYTHON_EXE) flow/common/power_sources.py $< $@
+# The bump feed points are committed beside the sign-off configuration.
+power-sources: $(TOP_DIR)/2_pdn.odb flow/common/power_sources.py
+	$(PYTHON_EXE) flow/common/power_sources.py $< signoff/cdec_top.sources.toml
 
 $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout_picture.py
 	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
 
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and final layout
+# ----------------------------------------------------------------------------
+# The tree balances the top's flops to the engines' registers through the
+# insertion delay in the engine's timing model. That delay is the engine's
+# latest register at SS, about 100 ps past their mean, and the builder meets
+# it with a chain of lightly loaded delay buffers that is 140 ps too slow at
+# FF. Seven tenths of the chain bring the top's flops to the engines' mean
+# arrival at SS.
+#
+# The top's global route still overflows in the west column, where the 256
+# read data wires run down the 10.8 um column to the fetch arbiter, and in
+# the spine beside the engines' count pins. It is routed on with the
+# overflow, and detailed routing stops after ten passes.
+TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
+                CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 \
+                ALLOW_CONGESTION=5 ROUTE_END_ITER=10 REPORT_DIR=$(TOP_DIR)/reports-route
+
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb flow/common/cts.tcl
+	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
+
+$(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl
+	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/grt.tcl)
+
+$(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_grt.odb flow/common/route.tcl
+	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(ROUTE_THREADS))
+
+$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/10_route.odb flow/common/final.tcl
+	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)
+
+$(TOP_DIR)/cdec_top.def $(TOP_DIR)/cdec_top.v: $(TOP_DIR)/cdec_top.odb
+
+$(TOP_DIR)/cdec_top.spef: $(TOP_DIR)/cdec_top.odb flow/common/spef.tcl
+	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
+
+$(TOP_DIR)/klayout.lyt: BLOCK_LEF_FILES = $(ENGINE_DIR)/cdec_engine.lef
+
+$(TOP_DIR)/cdec_top.gds: $(TOP_DIR)/cdec_top.def $(TOP_DIR)/klayout.lyt $(ENGINE_DIR)/cdec_engine.gds
+	$(call stream_gds,cdec_top,$(TOP_DIR),$(STDCELL_GDS) $(ENGINE_DIR)/cdec_engine.gds)
+
+$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/cdec_top.odb flow/common/layout_picture.py
+	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
+
 floorplan-top: $(TOP_DIR)/4_scan.odb
 place-top:     $(TOP_DIR)/6_detail_place.odb
-report-top:    $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/cdec_top_placed.png $(TOP_DIR)/power_sources.toml \
+report-top:    $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/cdec_top_placed.png \
                $(foreach mode,bist shift,$(TOP_DIR)/reports-$(mode)/place_summary.txt)
 
 check-floorplan: $(ENGINE_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.odb

@@ -2,8 +2,11 @@
 # cdec_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/cdec_top.limits.toml"
+include = ["signoff/cdec_top.limits.toml", "signoff/cdec_top.sources.toml"]
 design  = "designs/cdec_top.json"
+
+# The flat layout holds six engines, so every tool gets twice its time.
+patience = 2
 
 [vars]
 engine = "build/engine"
@@ -104,6 +107,13 @@ hold   = { test_scan_en = 0, test_mode = 0 }
 ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after global placement"
+
+# Each chain that runs from a top segment into an engine passes a lockup
+# latch at the engine's scan input.
+[[allow]]
+what   = "latch"
+names  = ["lockup_*"]
+reason = "scan lockup latches between the top's segments and the engine chains"
 
 # ============================================================================
 # Power

@@ -86,22 +86,7 @@ if {[info exists ::env(LOOP_PATTERN)]} {
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-# FastRoute blocks its top layer over every macro that obstructs the layer
-# below it, which would take M7 away over the engines at the top. The router
-# is therefore given one layer more, at zero capacity, so the top layer keeps
-# its tracks and no wire goes above it.
-set top_layer   [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
-set spare_layer [[ord::get_db_tech] findRoutingLayer [expr {[$top_layer getRoutingLevel] + 1}]]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-[$spare_layer getName]
-set_global_routing_layer_adjustment [$spare_layer getName] 1.0
-
-set adjustments "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3"
-if {[info exists ::env(ROUTE_ADJUSTMENT)]} {
-  set adjustments $::env(ROUTE_ADJUSTMENT)
-}
-foreach {layers adjustment} $adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
+set_route_layers
 
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $report_dir/congestion.rpt -verbose

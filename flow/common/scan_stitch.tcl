@@ -295,6 +295,7 @@ if {![llength $engines]} {
 # is moved one place up its chain.
 set sync_pattern [expr {[info exists ::env(SYNC_FIRST)] ? $::env(SYNC_FIRST) : ""}]
 
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set stitched {}
 foreach chain $chains {
   set order [dict get $chain flops]
@@ -323,8 +324,20 @@ foreach chain $chains {
   }
   set sink [dict get $chain sink]
   if {[dict get $chain block] ne ""} {
+    # A lockup latch, open while the clock is low, holds the top's last
+    # bit for half a cycle, so the engine's first flop cannot take the new
+    # bit at its later clock edge.
+    set last  [lindex $order end]
+    set latch [odb::dbInst_create $block $lockup_master lockup_[dict get $chain name]]
+    set q_net [odb::dbNet_create $block lockup_[dict get $chain name]_q]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$latch findITerm Q] connect $q_net
+    set pin_box [$sink getBBox]
+    $latch setLocation [$pin_box xMin] [$pin_box yMin]
+    $latch setPlacementStatus PLACED
     $sink disconnect
-    $sink connect $net
+    $sink connect $q_net
   } else {
     drive_from $sink $net
   }

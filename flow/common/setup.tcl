@@ -76,11 +76,38 @@ proc set_parasitic_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
+# Once the tree is built, the constraints count the port budgets from the
+# registers' mean clock arrival.
 proc load_stage {odb} {
   read_db $odb
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
   set_parasitic_estimates
   apply_dont_use
+}
+
+# FastRoute blocks its top layer over every macro that obstructs the layer
+# below it, which would take M7 away over the engines at the top. The router
+# is therefore given one layer more, at zero capacity, so the top layer keeps
+# its tracks and no wire goes above it.
+proc set_route_layers {} {
+  set top_layer   [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+  set spare_layer [[ord::get_db_tech] findRoutingLayer [expr {[$top_layer getRoutingLevel] + 1}]]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-[$spare_layer getName]
+  set_global_routing_layer_adjustment [$spare_layer getName] 1.0
+
+  set adjustments "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3"
+  if {[info exists ::env(ROUTE_ADJUSTMENT)]} {
+    set adjustments $::env(ROUTE_ADJUSTMENT)
+  }
+  foreach {layers adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
 }
 
 proc save_stage {odb} {

@@ -6,7 +6,11 @@
 # the fast model takes the slow clock-to-output and hides hold at the top.
 source $::env(FLOW_DIR)/common/setup.tcl
 load_stage $::env(INPUT_DB)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 write_timing_model -library_name cdec_engine_$corner -cell_name cdec_engine \
