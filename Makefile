@@ -8,7 +8,8 @@ PYTHON    ?= python3
 
 export FLOW_HOME
 
-.PHONY: all cases test mutants mutants-engine mutants-top synth-engine synth-top placed ci-flow early early-engine early-top signoff rebuild clean
+.PHONY: all cases test mutants mutants-engine mutants-top synth-engine synth-top placed ci-flow early early-engine early-top \
+        views signoff-engine signoff-top own-checks signoff rebuild clean
 
 all: signoff
 
@@ -20,8 +21,8 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 test:
-	$(SIGNOFF) run signoff/cdec_engine.toml -j 4 --only lock,design,bench --out build/signoff/engine-test
-	$(SIGNOFF) run signoff/cdec_top.toml -j 4 --only lock,design,bench --out build/signoff/top-test
+	$(SIGNOFF) run signoff/cdec_engine.toml -j 4 --only lock,design,bench,coverage --out build/signoff/engine-test
+	$(SIGNOFF) run signoff/cdec_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top-test
 
 mutants: mutants-engine mutants-top
 
@@ -94,6 +95,10 @@ synth-top: build/synth-top/cdec_top.v
 
 -include flow/stages.mk
 
+# Own checks: gate-level BIST, four-state simulation, flat timing and the
+# targets that sign-off does not measure.
+-include make/*.mk
+
 # Both levels through detailed placement, with reports, abstracts and
 # pictures: the results recorded in runs/.
 placed: report-engine abstract-engine ci-flow-engine build/synth-top/summary.txt report-top check-floorplan
@@ -120,18 +125,34 @@ early-top: build/synth-top/cdec_top.v
 # Sign-off
 # ============================================================================
 
-# The layouts named in the sign-off configurations are the final stage of
-# each level. The engine is judged first, because the top reads its views.
-signoff: build/engine/cdec_engine.gds build/top/cdec_top.gds
-	$(SIGNOFF) run signoff/cdec_engine.toml
-	$(SIGNOFF) run signoff/cdec_top.toml
+# Hand-off views of both levels: GDS, netlist and SPEF, and for the engine
+# its LEF and one Liberty model per corner. The constraints are the files in
+# constraints/.
+views: build/engine/cdec_engine.gds build/engine/cdec_engine.spef abstract-engine \
+       build/top/cdec_top.gds build/top/cdec_top.spef \
+       build/engine/cdec_engine_final.png build/top/cdec_top_final.png
 
-# Every result that the flow reaches today, from committed files. The
-# layouts that 'signoff' reads need the routing stage, which is not written
-# yet.
+# The engine is judged whole before the top, which reads its views and its
+# verdict. Sign-off ends OPEN while misses stand in signoff/pending.
+signoff-engine: build/engine/cdec_engine.gds abstract-engine
+	$(SIGNOFF) run signoff/cdec_engine.toml -j 8
+
+signoff-top: build/top/cdec_top.gds | signoff-engine
+	$(SIGNOFF) run signoff/cdec_top.toml -j 8
+
+# The project's own scripts read the layouts and the sign-off outputs.
+own-checks: scan-sim-engine scan-sim-top gate-bist four-state flat-timing check-targets
+
+signoff: views
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
+
+# Every result from committed files: cases, both levels to GDS, sign-off and
+# the own checks.
 rebuild: clean
 	$(MAKE) cases
-	$(MAKE) placed
+	$(MAKE) signoff
 
 clean:
 	rm -rf build/synth-engine build/synth-top build/engine build/top build/signoff
