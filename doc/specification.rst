@@ -406,10 +406,9 @@ section. Its limits are listed below.
                                   die computed from the outline)
    engine rows                    ENGINES/2 in each row, north MX and south R0, channels
                                   at most 10 um, spine within 2.16 um of 21.6 um
-   scan chains, once stitched     4 in the engine, every scan flop on a chain, lengths within
-                                  10%; at the top the check still expects 32 chains and does
-                                  not follow a chain into the engines, so it is not yet run on
-                                  the stitched top
+   scan chains, once stitched     4 in the engine; at the top at most 32, followed through
+                                  lockup latches and each engine's chain file; every scan flop
+                                  on exactly one chain, lengths within 10%
    routing layers                 signal routing to M6 in the engine and to M7 at the top
    ============================== ===========================================================
 
@@ -479,15 +478,39 @@ on the 0.141 mm2 die).
 ``core_clk`` enters the top on the west edge at the middle of the spine's
 height, on M6, and runs as a trunk along the spine. It reaches every engine
 at its clock pin, which stands at the middle of the engine's spine edge
-(86.41 um from its west edge, M5) in both rows. The top's own registers are
-balanced to the engines' registers, not to their clock pins, and the
-engine's tree is planned at about 250 ps of insertion.
+(86.41 um from its west edge, M5) in both rows. Clock wires are estimated
+on M5 from placement on, because the platform's default clock estimate
+(51 mohm/um) is more than twice M5's. Clock gates are ICGx1 cells behind
+``cdec_clock_gate``, with ``test_scan_en`` as their test enable, so every
+flop shifts.
 
-Clock wires are estimated on M5 from placement on, because the platform's
-default clock estimate (51 mohm/um) is more than twice M5's. Clock gates
-are ICGx1 cells behind ``cdec_clock_gate``, with ``test_scan_en`` as their
-test enable, so every flop shifts. The SRAMs' clock pins hang on the
-register tree.
+Both trees are built by ``flow/common/cts.tcl`` from LVT buffers (BUFx4,
+BUFx8 and BUFx12f, BUFx12f at the root) with sink clustering. The builder
+treats the clock gates as sinks with the insertion delay of their own
+branches and balances them against the ungated registers with delay
+buffers. With BUFx12f alone that balance was coarse, and the registers'
+arrivals spread over 241 ps at SS; the smaller drives brought the spread
+to about 100 ps (run 09).
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would otherwise give them a macro tree of their own.
+Each is then joined to the input net of the nearest leaf buffer of the
+ungated register tree, one buffer ahead of the registers. The earlier clock
+gives the SRAM inputs part of their 50 ps hold and the read paths the same
+time in setup, and costs the write paths, which end at the collar and the
+macro's setup, as much. A leaf below a clock gate is never taken, because
+its clock stops with the gate.
+
+The top's tree balances the top's flops to the engines' registers through
+the insertion delay in the engine's timing model. That delay is the
+engine's latest register at SS, about 100 ps past the registers' mean, and
+the builder meets it with a chain of lightly loaded delay buffers whose
+delay falls faster than the engine's tree from SS to FF. The top's tree
+therefore inserts seven tenths of that chain, which brings its flops to the
+engines' mean arrival at SS. Setup and hold are repaired after the tree at
+SS and FF together, with the constraints read again so that the port
+budgets count from the registers' mean arrival, and with 10 ps of hold
+margin for flat timing across the levels.
 
 8. Modes, reset and test
 ========================
@@ -542,10 +565,17 @@ every flop. The stitched lengths are listed below.
    top-only chains (pins 24 to 26)    3        1,793 to 1,794
    ================================== ======== ==============
 
+Where a top segment enters an engine chain, a lockup latch (DLLx1, open
+while the clock is low) holds the segment's last bit for half a cycle, so
+the engine's first flop cannot take the next bit at a later clock edge.
+The scan enable reaches every scan flop and clock gate through the repair
+buffers of the clock tree stage. In the flow's own mode the test controls
+are timed at the shift period of 5 ns, four core clock periods, because
+they change only in shift mode.
+
 A shift simulation through every chain (``make scan-sim-engine
 scan-sim-top``) passes on the stitched netlists and fails on a broken
-chain. No lockup latch is placed yet where a segment enters an engine, and
-the scan enable is not buffered yet.
+chain.
 
 9. SRAM path budgets
 ====================

@@ -265,9 +265,10 @@ place-top:     $(TOP_DIR)/6_detail_place.odb
 report-top:    $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/cdec_top_placed.png \
                $(foreach mode,bist shift,$(TOP_DIR)/reports-$(mode)/place_summary.txt)
 
-check-floorplan: $(ENGINE_DIR)/6_detail_place.odb $(TOP_DIR)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(ENGINE_DIR)/6_detail_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(TOP_DIR)/6_detail_place.odb
+# Read on the stitched databases, so that the chain rule runs too.
+check-floorplan: $(ENGINE_DIR)/7_scan.odb $(TOP_DIR)/7_scan.odb
+	$(PYTHON) scripts/check_floorplan.py $(ENGINE_DIR)/7_scan.odb
+	$(PYTHON) scripts/check_floorplan.py $(TOP_DIR)/7_scan.odb
 
 # ============================================================================
 # Scan chains

@@ -25,6 +25,7 @@ ROW_COVER         = 0.9
 CHANNEL_MAX_UM    = 10.0
 CHAIN_BALANCE     = 0.10
 CHAINS            = {"cdec_engine": 4, "cdec_top": 32}
+ENGINE_CHAINS     = os.path.join(ROOT, "build", "engine", "scan_chains.txt")
 TOP_LAYER         = {"cdec_engine": "M6", "cdec_top": "M7"}
 FLAT_ORIENTS      = {"R0", "MX", "MY", "R180"}
 WEST_PREFIXES     = ("axi_", "config_", "count_", "test_", "core_clk", "core_rst_n")
@@ -46,28 +47,42 @@ puts $out "\"rows\": \[[join $rows ,]\],"
 set blockages {}
 foreach blockage [$block getBlockages] { lappend blockages [box [$blockage getBBox]] }
 puts $out "\"blockages\": \[[join $blockages ,]\],"
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "\"\""
+  }
+  return [q [[$iterm getNet] getName]]
+}
 set macros {}
 set cells {}
 set scan {}
+set links {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock]} {
     lappend macros "\{\"name\": [q $name], \"master\": \"[$master getName]\", \"orient\": \"[$inst getOrient]\", \"status\": \"[$inst getPlacementStatus]\", \"box\": [box [$inst getBBox]]\}"
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^test_scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
+        lappend links "\[\"block\", [q $name], [net_of $inst test_scan_in\[$chain\]], [net_of $inst test_scan_out\[$chain\]], $chain\]"
+      }
+    }
     continue
   }
   lappend cells "\[\"[$master getName]\", [$master getWidth], [$master getHeight], \"[$inst getPlacementStatus]\", [box [$inst getBBox]]\]"
   if {[string match SDF* [$master getName]]} {
-    set si [$inst findITerm SI]
-    set qn [$inst findITerm QN]
-    set si_net [expr {[$si getNet] eq "NULL" ? "" : [[$si getNet] getName]}]
-    set qn_net [expr {[$qn getNet] eq "NULL" ? "" : [[$qn getNet] getName]}]
-    lappend scan "\[[q $name], [q $si_net], [q $qn_net]\]"
+    lappend scan "\[[q $name], [net_of $inst SI], [net_of $inst QN]\]"
+  } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+    lappend links "\[\"repeater\", [q $name], [net_of $inst A], [net_of $inst Y], 0\]"
+  } elseif {[string match DLL* [$master getName]]} {
+    lappend links "\[\"latch\", [q $name], [net_of $inst D], [net_of $inst Q], 0\]"
   }
 }
 puts $out "\"macros\": \[[join $macros ,]\],"
 puts $out "\"cells\": \[[join $cells ,]\],"
 puts $out "\"scan\": \[[join $scan ,]\],"
+puts $out "\"links\": \[[join $links ,]\],"
 set pins {}
 foreach bterm [$block getBTerms] {
   set shapes {}
@@ -323,27 +338,115 @@ def check_engine_outline(data, report, engines):
                 % (aspect, engines, width, height, top_width, top_height))
 
 
-def check_chains(data, report):
+def read_engine_chains(path):
+    """Length of each engine chain, from the engine's chain file."""
+    if not path or not os.path.isfile(path):
+        raise RuntimeError("no engine chain file %s to follow the chains through the engines" % path)
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "chain":
+                lengths[int(words[1])] = int(words[4])
+    if not lengths:
+        raise RuntimeError("%s holds no chain" % path)
+    return lengths
+
+
+# A chain runs from a scan input port through scan flops, lockup latches and
+# engine chains to a scan output port. Hold repair puts strings of buffers on
+# it, so each step looks through any number of repeaters.
+def next_steps(net, feeds, outputs):
+    steps, seen, frontier = [], {net}, [net]
+    while frontier:
+        reached = []
+        for here in frontier:
+            if here in outputs:
+                steps.append(("port", outputs[here], "", "", 0))
+            for link in feeds.get(here, []):
+                if link[0] != "repeater":
+                    steps.append(link)
+                elif link[3] and link[3] not in seen:
+                    seen.add(link[3])
+                    reached.append(link[3])
+        frontier = reached
+    return steps
+
+
+def check_chains(data, report, engine_chains):
     design = data["design"]
     scan = data["scan"]
     stitched = [s for s in scan if s[1]]
     if not stitched:
-        report.note("scan chains", "%d scan flops, chains not stitched yet" % len(scan))
+        report.note("scan chains", "%d scan flops, chains not stitched yet, so no chain rule is checked" % len(scan))
         return len(scan) > 0
-    by_input = {s[1]: s for s in scan}
-    ports = {p["net"]: p["name"] for p in data["pins"] if p["name"].startswith("test_scan_in")}
-    lengths = []
-    for net, port in sorted(ports.items(), key=lambda item: item[1]):
-        length, seen = 0, set()
-        while net in by_input and net not in seen:
-            seen.add(net)
-            length += 1
-            net = by_input[net][2]
+
+    feeds = {}
+    for name, si_net, qn_net in scan:
+        feeds.setdefault(si_net, []).append(("flop", name, si_net, qn_net, 0))
+    blocks = set()
+    for link in data["links"]:
+        feeds.setdefault(link[2], []).append(tuple(link))
+        if link[0] == "block":
+            blocks.add(link[1])
+    block_length = read_engine_chains(engine_chains) if blocks else {}
+    outputs = {p["net"]: p["name"] for p in data["pins"] if p["name"].startswith("test_scan_out") and p["net"]}
+    inputs = {p["name"]: p["net"] for p in data["pins"] if p["name"].startswith("test_scan_in")}
+
+    on_chain = {}
+    used_blocks = {}
+    lengths, spare, broken = [], [], []
+    for port, net in sorted(inputs.items(), key=lambda item: int(re.sub(r"\D", "", item[0]) or 0)):
+        length, seen, end = 0, set(), None
+        while net:
+            steps = next_steps(net, feeds, outputs)
+            if len(steps) != 1:
+                end = "%d ways on from %s" % (len(steps), net) if steps else None
+                break
+            kind, name, _, out_net, chain = steps[0]
+            if kind == "port":
+                end = name
+                break
+            if (kind, name, chain) in seen:
+                end = "a loop at %s" % name
+                break
+            seen.add((kind, name, chain))
+            if kind == "flop":
+                length += 1
+                on_chain[name] = on_chain.get(name, 0) + 1
+            elif kind == "block":
+                if chain not in block_length:
+                    end = "engine chain %d, which the engine's chain file lacks" % chain
+                    break
+                length += block_length[chain]
+                used_blocks[(name, chain)] = used_blocks.get((name, chain), 0) + 1
+            net = out_net
+        # A spare scan input holds no flop, whether it is left open or wired
+        # through to its output.
+        if length == 0:
+            spare.append(port)
+            continue
+        if end != port.replace("test_scan_in", "test_scan_out"):
+            broken.append("%s ends at %s" % (port, end or "an open net"))
         lengths.append(length)
-    on_chains = sum(lengths)
+
     wanted = CHAINS[design]
-    report.item("chain count", len(lengths) == wanted, "%d chains, %d wanted" % (len(lengths), wanted))
-    report.item("flops on chains", on_chains == len(scan), "%d of %d scan flops" % (on_chains, len(scan)))
+    if design == "cdec_engine":
+        report.item("chain count", len(lengths) == wanted, "%d chains, %d wanted" % (len(lengths), wanted))
+    else:
+        report.item("chain count", 0 < len(lengths) <= wanted,
+                    "%d chains, at most %d, %d spare scan inputs without a flop" % (len(lengths), wanted, len(spare)))
+    report.item("chain ends", not broken, "%d chains reach a scan output %s"
+                % (len(lengths) - len(broken), broken[:3]))
+    twice = [name for name, count in on_chain.items() if count > 1]
+    report.item("flops on chains", len(on_chain) == len(scan) and not twice,
+                "%d of %d scan flops, %d on more than one chain" % (len(on_chain), len(scan), len(twice)))
+    if blocks:
+        misses = ["%s chain %d on %d" % (name, chain, used_blocks.get((name, chain), 0))
+                  for name in sorted(blocks) for chain in sorted(block_length)
+                  if used_blocks.get((name, chain), 0) != 1]
+        report.item("engine chains", not misses, "%d engines of %d chains each, from %s, each on one chain %s"
+                    % (len(blocks), len(block_length), os.path.relpath(engine_chains, ROOT), misses[:3]))
     if lengths and max(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / float(max(lengths))
         report.item("chain balance", spread <= CHAIN_BALANCE,
@@ -368,6 +471,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", help="placed database (.odb) of cdec_engine or cdec_top")
     parser.add_argument("--engines", type=int, help="ENGINES of the top, for the engine's outline (default: the RTL's)")
+    parser.add_argument("--engine-chains", default=ENGINE_CHAINS,
+                        help="engine chain file, followed by the top's chains (default build/engine/scan_chains.txt)")
     args = parser.parse_args()
 
     report = Report()
@@ -384,7 +489,7 @@ def main():
             check_top_outline(data, report)
         else:
             check_engine_outline(data, report, args.engines or rtl_engines())
-        if not check_chains(data, report):
+        if not check_chains(data, report, args.engine_chains):
             report.item("scan flops", False, "the database holds no scan flop")
         check_layers(data, report)
     except (RuntimeError, OSError, ValueError, subprocess.TimeoutExpired) as error:
