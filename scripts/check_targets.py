@@ -14,7 +14,7 @@ import sys
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-HELPERS = os.path.join(ROOT, "scripts", "targets")
+TARGET_SCRIPTS = os.path.join(ROOT, "scripts", "targets")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 
@@ -174,7 +174,7 @@ def read_dump(level, work):
         return
     out = os.path.join(work, "%s_layout.json" % level.name)
     try:
-        openroad(os.path.join(HELPERS, "layout_dump.tcl"), {"TARGET_DB": level.db, "TARGET_JSON": out},
+        openroad(os.path.join(TARGET_SCRIPTS, "layout_dump.tcl"), {"TARGET_DB": level.db, "TARGET_JSON": out},
                  os.path.join(work, "%s_layout.log" % level.name))
         with open(out) as handle:
             level.dump = json.load(handle)
@@ -284,7 +284,7 @@ def measure_arrivals(level, work, args):
 
     def session(corner):
         env = jobs[corner]
-        openroad(os.path.join(HELPERS, "clock_arrival.tcl"), env,
+        openroad(os.path.join(TARGET_SCRIPTS, "clock_arrival.tcl"), env,
                  os.path.join(work, "%s_clock_%s.log" % (level.name, corner)))
         rows = []
         with open(env["TARGET_OUT"]) as handle:
