@@ -632,3 +632,49 @@ staging storage, which leaves the behaviour at every port unchanged, and
 the current counts are given in the run records. The die is two rows of
 three engines, and the engine's outline is chosen so that it stays about
 2:1 (section 5).
+
+11. RTL freeze and outline
+==========================
+
+The RTL is frozen at commit 6e4b02a, the last change to ``rtl/`` and
+``designs/``. The first full pass (runs 09 to 11) took both levels through
+the clock tree, and the engine through routing, GDS and sign-off, without
+a finding that calls for an RTL change: its misses lie in the clock trees,
+the top's floorplan and the top's pin access.
+
+The engine outline for 56% follows from the routed engine of that pass, by
+the plan's count (placed standard cells without taps, fill and decap, plus
+the macros, over the core), as the table below shows. The width stays at
+172.8 um, so that the die keeps its columns, and the height is rounded to
+the 2.16 um grid of section 5.1.
+
+.. table:: Engine outline at the freeze
+
+   ================================================ ==============
+   Item                                             Value
+   ================================================ ==============
+   routed cells without taps and fill, 44,231       6,047 um2
+   macros                                           5,618 um2
+   utilization in the 172.8 x 120.96 um outline     59.4%
+   core for 56%                                     20,830 um2
+   core height at 168.48 um wide                    123.64 um
+   engine height, core plus 2 x 2.16 um, on grid    127.44 um
+   utilization in the 172.8 x 127.44 um outline     56.2%
+   ================================================ ==============
+
+The die follows from six engines in two rows of three, the 10.8 um west
+column, two channels of 2.16 um between the columns and the 21.6 um spine.
+
+.. table:: Outline at the freeze
+
+   ============== ====================== ================
+   Level          Size (um)              Area (um2)
+   ============== ====================== ================
+   cdec_engine    172.8 x 127.44         22,021.6
+   cdec_top       533.52 x 276.48        147,507.6
+   ============== ====================== ================
+
+The die is 1.93:1, and its plain channels are 2.16 um wide. About 9,500 of
+the engine's cells are hold buffers after the clock tree, most of them on
+scan paths between branches of different delay (run 09). A tree that
+narrows that spread will leave the engine below 56% in this outline.

@@ -126,7 +126,8 @@ $(ENGINE_DIR)/cdec_engine.spef: $(ENGINE_DIR)/cdec_engine.odb flow/common/spef.t
 $(ENGINE_DIR)/cdec_engine.gds: $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/klayout.lyt
 	$(call stream_gds,cdec_engine,$(ENGINE_DIR),$(STDCELL_GDS))
 
-$(ENGINE_DIR)/cdec_engine_final.png: $(ENGINE_DIR)/cdec_engine.odb flow/common/layout_picture.py
+# Drawn before fill, which would cover the cells.
+$(ENGINE_DIR)/cdec_engine_final.png: $(ENGINE_DIR)/10_route.odb flow/common/layout_picture.py
 	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
 
 # ----------------------------------------------------------------------------
@@ -257,7 +258,8 @@ $(TOP_DIR)/klayout.lyt: BLOCK_LEF_FILES = $(ENGINE_DIR)/cdec_engine.lef
 $(TOP_DIR)/cdec_top.gds: $(TOP_DIR)/cdec_top.def $(TOP_DIR)/klayout.lyt $(ENGINE_DIR)/cdec_engine.gds
 	$(call stream_gds,cdec_top,$(TOP_DIR),$(STDCELL_GDS) $(ENGINE_DIR)/cdec_engine.gds)
 
-$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/cdec_top.odb flow/common/layout_picture.py
+# Drawn before fill, which would cover the cells.
+$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/10_route.odb flow/common/layout_picture.py
 	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
 
 floorplan-top: $(TOP_DIR)/4_scan.odb
@@ -295,11 +297,13 @@ $(TOP_DIR)/scan_chains.txt $(TOP_DIR)/7_scan.v: $(TOP_DIR)/7_scan.odb
 
 scan-engine: $(ENGINE_DIR)/7_scan.odb
 
-scan-sim-engine: $(ENGINE_DIR)/7_scan.v $(ENGINE_DIR)/scan_chains.txt scripts/scan_shift_sim.py
-	$(SCAN_SIM) $(ENGINE_DIR)/7_scan.v $(ENGINE_DIR)/scan_chains.txt --module cdec_engine --work $(ENGINE_DIR)/scan_sim
+# The shift simulations read the final netlists, with the clock trees, hold
+# buffers and lockup latches in place.
+scan-sim-engine: $(ENGINE_DIR)/cdec_engine.v $(ENGINE_DIR)/scan_chains.txt scripts/scan_shift_sim.py
+	$(SCAN_SIM) $(ENGINE_DIR)/cdec_engine.v $(ENGINE_DIR)/scan_chains.txt --module cdec_engine --work $(ENGINE_DIR)/scan_sim
 
 scan-top: $(TOP_DIR)/7_scan.odb
 
-scan-sim-top: $(TOP_DIR)/7_scan.v $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/7_scan.v scripts/scan_shift_sim.py
-	$(SCAN_SIM) $(TOP_DIR)/7_scan.v $(TOP_DIR)/scan_chains.txt --module cdec_top \
-	  --block $(ENGINE_DIR)/7_scan.v --simulator verilator --work $(TOP_DIR)/scan_sim
+scan-sim-top: $(TOP_DIR)/cdec_top.v $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine.v scripts/scan_shift_sim.py
+	$(SCAN_SIM) $(TOP_DIR)/cdec_top.v $(TOP_DIR)/scan_chains.txt --module cdec_top \
+	  --block $(ENGINE_DIR)/cdec_engine.v --simulator verilator --work $(TOP_DIR)/scan_sim

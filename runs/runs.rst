@@ -8,10 +8,10 @@ Spurge-CDEC run records
 ########################
 
 Every run that decided something is listed below, with a record of its own
-in this folder. Timing is at the slow corner (SS, 0.63 V, 100 C) in func
-mode with 5% derates and 30 ps setup uncertainty, on ideal clocks before
-the clock tree. Hold is not judged before the clock tree, and no run has
-reached detailed routing, so no DRC count exists yet.
+in this folder. Timing is in func mode with 5% derates and 30 ps setup
+uncertainty, at the slow corner (SS, 0.63 V, 100 C) for setup, on ideal
+clocks before the clock tree. From the clock tree on, setup and hold are
+the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
 
 .. table:: Runs
 
@@ -27,6 +27,11 @@ reached detailed routing, so no DRC count exists yet.
    05  top, 21.6 um spine           placement    +2.1      0         -      11,913     -     23,763 cells, 533.52 x 263.52 um
    05  top, M7 open to the router   global route +2.1      0         -      0          -     23,763 cells
    07  top, spare scan pins tied    placement    +0.7      0         -      0          -     23,733 cells, 533.52 x 263.52 um
+   09  engine, BUFx12f tree         clock tree   +16.5     0         +10.0  -          -     9,075 hold buffers, 241 ps spread
+   09  engine, BUFx4 to BUFx12f     global route +24.2     0         +7.8   0          -     SRAM taps on gated leaves (fails)
+   09  engine, ungated SRAM taps    global route +7.4      0         -1.2   0          -     8,810 + 718 hold buffers
+   10  top, on engine views of GR   global route -1,717    -1.55e6   -67.4  29,953     -     45,579 cells; DRT-0073 at pin access
+   11  engine, routed and signed    sign-off     +57.7     0         +4.8   0          0     44,231 cells, 59.8% (sign-off's count)
    === ============================ ============ ========= ========= ====== ========== ===== ============================
 
 The last placement of each level was timed in all three modes, as listed
@@ -52,3 +57,9 @@ The records are:
 - ``07_shift_mode.rst``: the top's shift-mode constraints and spare scan
   pins.
 - ``08_scan_chains.rst``: scan stitching and the shift simulation.
+- ``09_engine_clock_tree.rst``: the engine's clock tree, SRAM clock taps
+  and hold repair.
+- ``10_top_first_pass.rst``: the top's clock tree, global route and the
+  pin access that stopped its detailed route.
+- ``11_first_signoff.rst``: the engine's first whole sign-off, the top's
+  run on its global route, and the own checks.

@@ -83,6 +83,13 @@ ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after global placement"
 
+# The two top bits of the BIST command bus are reserved and driven zero by
+# the top, so the engine reads none of them.
+[[allow]]
+what   = "unread_input"
+names  = ["bist_command[14]", "bist_command[15]"]
+reason = "reserved bits of the BIST command bus"
+
 # ============================================================================
 # Power
 # ============================================================================

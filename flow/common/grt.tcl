@@ -10,35 +10,45 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
-# Global route
+# Repair and global route
 # ----------------------------------------------------------------------------
-# A level whose floorplan still overflows is routed on with its overflow
-# reported, so that detailed routing shows where it fails.
 set_route_layers
-set congestion_flags {-congestion_iterations 30}
-if {[info exists ::env(ALLOW_CONGESTION)]} {
-  set congestion_flags [list -congestion_iterations $::env(ALLOW_CONGESTION) -allow_congestion]
-}
-global_route {*}$congestion_flags -verbose \
-  -congestion_report_file $report_dir/congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Repair moves and adds cells, so the routes are mended incrementally.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
 set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
-lift_cells_off_engines
-detailed_placement
-global_route -end_incremental {*}[lrange $congestion_flags 2 end] \
-  -congestion_report_file $report_dir/congestion_repair.rpt
+
+proc repair_all {} {
+  repair_design
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+  lift_cells_off_engines
+  detailed_placement
+}
+
+if {![info exists ::env(ALLOW_CONGESTION)]} {
+  # Repair moves and adds cells, so the routes are mended incrementally.
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/congestion.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -start_incremental
+  repair_all
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+} else {
+  # A level whose floorplan still overflows is repaired on placement
+  # estimates and routed once with its overflow reported, because every
+  # incremental reroute through the overflow is slow. The router would also
+  # drop the clock nets' double spacing one net at a time, restarting its
+  # passes after each, so the rule is taken off every net first.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  estimate_parasitics -placement
+  repair_all
+  global_route -congestion_iterations $::env(ALLOW_CONGESTION) -allow_congestion -verbose \
+    -congestion_report_file $report_dir/congestion.rpt
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max
