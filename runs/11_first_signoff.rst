@@ -78,12 +78,15 @@ Top
                           obstructions
    crossings              ``core_rst_n`` matches no crossing entry in shift
                           mode
+   lvs                    46,261 nets open; one short of VDD, VSS and
+                          ``axi_rdata[201:202]`` at the west edge
    ====================== ===================================================
 
-The test pin shorts are a floorplan error: the west-edge test pins sit on
-M6 where the top's M6 supply straps end at the die edge. The remaining top
-checks (drc, lvs, rtl, mutants and levels) had not finished when this
-record was written.
+The test pin shorts are a floorplan error: west-edge pins sit on M6 where
+the top's M6 supply straps end at the die edge. The LVS short of
+VDD, VSS and two read data pins has the same cause. The remaining top
+checks (drc, rtl, mutants and levels) had not finished when this record
+was written.
 
 Own checks
 ==========
@@ -98,11 +101,12 @@ On the final engine netlist and the top's global-route netlist:
    ``make gate-bist``                      pass, 2,577 cycles, 66 macros (Icarus)
    ``make four-state``                     pass: engine and top netlists, 300 cycles
    ``scan_shift_sim.py`` on the engine     pass, 4 chains, 3,518 shift cycles (Icarus)
+   ``scan_shift_sim.py`` on the top        pass, 27 chains through the lockup latches,
+                                           3,606 shift cycles (Verilator)
    ``make check-targets``                  8 of 13 keys pass; utilization, engine
                                            insertion and port register spread fail,
                                            the top's clock is not measurable
    ``make flat-timing``                    not run: no top SPEF
    ======================================= ===============================================
 
-Not run: the shift simulation of the top on its final netlists did not
-finish in this pass, and flat timing needs the top's detailed route.
+Not run: flat timing, which needs the top's detailed route.

@@ -53,7 +53,7 @@ own checks ran on the same layouts.
 | Engine port register spread, SS        | 30 ps of the mean     | 55.8 ps (own check); sign-off's port skew passes | 11            |
 | SLVT share                             | at most 25%           | 5.5% (engine), 3.9% (top)                  | 11                  |
 | Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top not run (no routed top) | 11                  |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; engine shift simulation passes on the final netlist | 11 |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 11 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 11                  |
 | Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists   | 11                  |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 44,231 routed (about 9,500 hold buffers) | 03, 09 |
