@@ -91,19 +91,20 @@ modes  = ["func", "bist"]
 reason = "asynchronous reset pin, synchronized by two flops before the reset tree"
 
 # In shift mode test_mode routes the raw pin around the synchronizer, so that
-# the scan tester controls reset directly.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "scan tester drives reset directly, synchronizer bypassed by test_mode"
+# the scan tester controls reset directly. The crossings check does not search
+# shift mode (it only shifts the chains), so that mode has no entry: an entry
+# that matches nothing fails.
 
 # ============================================================================
 # Test logic
 # ============================================================================
 
+# The engines read their scan inputs only while test_scan_en is 1. In the
+# layout the top's segments reach them through lockup latches, where the
+# synthesized netlist wires them to the scan input ports, so the engines'
+# scan input pins are held at 0 for the functional comparison.
 [[inserted]]
-hold   = { test_scan_en = 0, test_mode = 0 }
+hold   = { test_scan_en = 0, test_mode = 0, "g_engine[0].u_engine/test_scan_in" = 0, "g_engine[1].u_engine/test_scan_in" = 0, "g_engine[2].u_engine/test_scan_in" = 0, "g_engine[3].u_engine/test_scan_in" = 0, "g_engine[4].u_engine/test_scan_in" = 0, "g_engine[5].u_engine/test_scan_in" = 0 }
 ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after global placement"
@@ -114,6 +115,31 @@ reason = "scan flops and chains are inserted after global placement"
 what   = "latch"
 names  = ["lockup_*"]
 reason = "scan lockup latches between the top's segments and the engine chains"
+
+# Outputs that the interface datasheet fixes (sections 2 and 7), so
+# synthesis ties them: a read is always one burst of two 32-byte beats
+# (ARLEN 1, ARSIZE 5, INCR) from a 64-byte aligned address, and count record
+# bits that no record format sets with six engines (the fifth counter sum's
+# top bit, reserved field bits and the fail map of engines 6 and 7) read 0.
+# With 27 chains the scan outputs 27 to 31 are tied low.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "count_data[79]", "count_data[83]", "count_data[84]", "count_data[85]", "count_data[86]",
+          "count_data[87]", "count_data[89]", "count_data[90]", "count_data[91]", "count_data[92]",
+          "count_data[93]", "count_data[94]", "count_data[95]", "count_data[106]", "count_data[107]",
+          "count_data[108]", "count_data[109]", "count_data[110]", "count_data[111]", "count_data[115]",
+          "count_data[116]", "count_data[117]", "count_data[118]", "count_data[119]", "count_data[120]",
+          "count_data[121]", "count_data[122]", "count_data[123]", "count_data[127]",
+          "test_scan_out[27]", "test_scan_out[28]", "test_scan_out[29]", "test_scan_out[30]", "test_scan_out[31]"]
+reason = "fixed burst fields, aligned address bits, count record bits no format sets with six engines, unused scan outputs"
+
+# 27 chains use scan inputs 0 to 26; the other five pins are spare.
+[[allow]]
+what   = "unread_input"
+names  = ["test_scan_in[27]", "test_scan_in[28]", "test_scan_in[29]", "test_scan_in[30]", "test_scan_in[31]"]
+reason = "spare scan inputs: 27 chains are built"
 
 # ============================================================================
 # Power
