@@ -304,7 +304,9 @@ band across the full width for the port registers and the fetch FIFO.
 Every engine pin is on the north edge, the spine edge of the south row, on
 M3 and M5. The pins are grouped by interface from west to east as listed
 below. The clock pin is placed first, at the middle of the edge, so every
-copy offers it at the same place to the clock trunk.
+copy offers it at the same place to the clock trunk. It is one M5 wire wide
+(0.024 x 0.576 um): at the top the detailed router found no access point on
+a 0.048 um pin, and reaches a 0.024 um pin of any length (run 12).
 
 .. table:: Engine pin groups
 
@@ -504,10 +506,12 @@ its clock stops with the gate.
 The top's tree balances the top's flops to the engines' registers through
 the insertion delay in the engine's timing model. That delay is the
 engine's latest register at SS, about 100 ps past the registers' mean, and
-the builder meets it with a chain of lightly loaded delay buffers whose
-delay falls faster than the engine's tree from SS to FF. The top's tree
-therefore inserts seven tenths of that chain, which brings its flops to the
-engines' mean arrival at SS. Setup and hold are repaired after the tree at
+the builder meets it with chains of lightly loaded delay buffers ahead of
+the top's leaves, below which the clock gates and their gated trees add
+about 80 ps more. With the builder's own derate the top's registers still
+arrived 180 ps after the engines' mean register at SS and 157 ps after it
+at FF, so the stage then takes ten buffers (about 180 ps at SS, 100 ps at
+FF) from the head of every chain (run 12). Setup and hold are repaired after the tree at
 SS and FF together, with the constraints read again so that the port
 budgets count from the registers' mean arrival, and with 10 ps of hold
 margin for flat timing across the levels.

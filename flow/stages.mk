@@ -115,7 +115,12 @@ $(ENGINE_DIR)/9_grt.odb: $(ENGINE_DIR)/8_cts.odb flow/common/grt.tcl
 $(ENGINE_DIR)/10_route.odb: $(ENGINE_DIR)/9_grt.odb flow/common/route.tcl
 	$(call run_stage,$(ENGINE_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(ROUTE_THREADS))
 
-$(ENGINE_DIR)/cdec_engine.odb: $(ENGINE_DIR)/10_route.odb flow/common/final.tcl
+# The ECO narrows the clock pin of the routed engine (flow/engine/eco.tcl has
+# the reason).
+$(ENGINE_DIR)/11_eco.odb: $(ENGINE_DIR)/10_route.odb flow/engine/eco.tcl
+	$(call run_stage,$(ENGINE_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/engine/eco.tcl)
+
+$(ENGINE_DIR)/cdec_engine.odb: $(ENGINE_DIR)/11_eco.odb flow/common/final.tcl
 	$(call run_stage,$(ENGINE_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)
 
 $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/cdec_engine.v: $(ENGINE_DIR)/cdec_engine.odb
@@ -127,7 +132,7 @@ $(ENGINE_DIR)/cdec_engine.gds: $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/klayo
 	$(call stream_gds,cdec_engine,$(ENGINE_DIR),$(STDCELL_GDS))
 
 # Drawn before fill, which would cover the cells.
-$(ENGINE_DIR)/cdec_engine_final.png: $(ENGINE_DIR)/10_route.odb flow/common/layout_picture.py
+$(ENGINE_DIR)/cdec_engine_final.png: $(ENGINE_DIR)/11_eco.odb flow/common/layout_picture.py
 	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
 
 # ----------------------------------------------------------------------------
@@ -178,8 +183,10 @@ TOP_M7_STRAPS   = 1.0 0.544 0.544 5.4
 # coefficient streams, and the router already removes the straps' tracks and
 # halves M7 there as a via transition layer. A further 30% left two tracks a
 # gcell and sent more than half of the streams along the south edge on M6, so
-# M7 is not derated again.
-TOP_ROUTE_ADJUSTMENT = M2-M6 0.3 M7 0.0
+# M7 is not derated again. The spine's horizontal layers overflowed at 30%
+# (M6 13,375, run 10) with 24% of all tracks used, so M3 to M6 keep 85% of
+# their tracks and M2, which the cells' pins crowd, keeps 70%.
+TOP_ROUTE_ADJUSTMENT = M2 0.3 M3-M6 0.15 M7 0.0
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
           BLOCK_LEFS=$(ENGINE_DIR)/cdec_engine.lef BLOCK_LIBS_SLOW=$(ENGINE_DIR)/cdec_engine_slow.lib \
@@ -224,16 +231,21 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # The tree balances the top's flops to the engines' registers through the
 # insertion delay in the engine's timing model. That delay is the engine's
 # latest register at SS, about 100 ps past their mean, and the builder meets
-# it with a chain of lightly loaded delay buffers that is 140 ps too slow at
-# FF. Seven tenths of the chain bring the top's flops to the engines' mean
-# arrival at SS.
+# it with chains of lightly loaded delay buffers ahead of the top's leaves;
+# the clock gates and their gated trees add about 80 ps below the leaves.
+# With seven tenths of the chains (the builder's derate) the top's
+# registers arrived at 798 ps on average at SS, 180 ps after the engines'
+# mean register, and 157 ps after it at FF, and the count merge's flops
+# took a dozen hold buffers a bit (run 12). A derate of two tenths gave the
+# same tree, so the stage takes ten buffers (about 180 ps at SS) from the
+# head of every chain after the tree is built (CTS_DELAY_TRIM).
 #
 # The top's global route still overflows in the west column, where the 256
 # read data wires run down the 10.8 um column to the fetch arbiter, and in
 # the spine beside the engines' count pins. It is routed on with the
 # overflow, and detailed routing stops after ten passes.
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
-                CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 \
+                CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 CTS_DELAY_TRIM=10 \
                 ALLOW_CONGESTION=5 ROUTE_END_ITER=10 REPORT_DIR=$(TOP_DIR)/reports-route
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb flow/common/cts.tcl

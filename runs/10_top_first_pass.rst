@@ -68,7 +68,9 @@ Pin access alone was then run on copies of the database. It completes when
 the engines' clock pins are disconnected from their nets, and fails with the
 pin cut to 0.024 x 0.084 um (the size of the other engine pins), shifted
 0.48 um west, with the clock routing layers widened to M2 to M7, and with
-the net's signal type set to SIGNAL. The cause is not found. The top
+the net's signal type set to SIGNAL. The cause is not found. (Run 12 found it: the pin's width of
+0.048 um. Its copies of the engine view reach a 0.024 x 0.084 um pin, so
+the cut-pin result above is withdrawn.) The top
 therefore has no detailed route in this pass, and its sign-off ran on the
 global-route database with fill.
 

@@ -45,6 +45,77 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Delay chain trim
+# ----------------------------------------------------------------------------
+# At the top the builder balances the top's leaves to the engines' latest
+# register (the insertion in the engine's timing model) with chains of
+# delay buffers, and the clock gates and gated trees below the leaves come
+# on top. The top's registers then arrived 180 ps after the engines' mean
+# register at SS and 157 ps at FF (run 12), and their hold repair took a
+# dozen buffers a bit. CTS_DELAY_TRIM buffers are taken from the head of
+# every chain, each about 18 ps at SS and 10 ps at FF. A removed buffer's
+# loads move to its input net.
+if {[info exists ::env(CTS_DELAY_TRIM)] && $::env(CTS_DELAY_TRIM) > 0} {
+  proc is_delay_buffer {inst} {
+    return [string match delaybuf_* [$inst getName]]
+  }
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {[is_delay_buffer $inst]} {
+      set driver [net_driver [[$inst findITerm A] getNet]]
+      if {$driver eq "" || ![is_delay_buffer $driver]} {
+        lappend heads $inst
+      }
+    }
+  }
+  set removed 0
+  foreach head $heads {
+    set inst $head
+    for {set k 0} {$k < $::env(CTS_DELAY_TRIM)} {incr k} {
+      set in_net  [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      set loads [net_loads $out_net]
+      set next ""
+      if {[llength $loads] == 1 && [is_delay_buffer [[lindex $loads 0] getInst]]} {
+        set next [[lindex $loads 0] getInst]
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $inst
+      if {![llength [$out_net getITerms]] && ![llength [$out_net getBTerms]]} {
+        odb::dbNet_destroy $out_net
+      }
+      incr removed
+      if {$next eq ""} {
+        break
+      }
+      set inst $next
+    }
+  }
+  puts "cts: [llength $heads] delay chains, $removed delay buffers removed"
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin joins the input net of the leaf buffer nearest to it,

@@ -106,10 +106,12 @@ foreach inst [macro_instances] {
 # ----------------------------------------------------------------------------
 # Every engine pin is on the north edge, which faces the spine in both rows of
 # the top. The clock pin is placed first at the middle of the edge, so every
-# copy offers it at the same place to the clock trunk.
+# copy offers it at the same place to the clock trunk. It is one wire wide
+# (0.024 um): at the top, the detailed router finds no access point on a
+# 0.048 um pin (DRT-0073), while a 0.024 um pin of any length is reached.
 set clock_x [expr {$die_width / 2.0}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x $die_height] \
-  -pin_size {0.048 0.576} -force_to_die_boundary
+  -pin_size {0.024 0.576} -force_to_die_boundary
 
 set pin_groups [list \
   [list {test_* core_rst_n}  0.06 0.14] \
