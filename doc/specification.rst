@@ -367,9 +367,11 @@ nodes beside their engines, and placement spread them into the west column.
 The 21.6 um spine and the west column give 12,462 um2 of rows, which the top's cells fill to
 about 32% (run 05).
 
-AXI, configuration, count and test pins are on the west edge, on M4 and M6.
-AXI takes the north half of the edge and the others the south half, and the
-clock pin is on M6 at the height of the spine's middle. The six coefficient
+AXI, configuration, count and test pins are on the west edge, on M4, since
+a pin on M6 lies under a supply strap pair every 5.4 um (run 11: 25 shorts).
+AXI takes the 59 um of edge above the spine's middle and the others the
+59 um below it, so that no wire runs the length of the west column, and
+the clock pin is on M6 at the height of the spine's middle. The six coefficient
 streams leave on the south edge on M7, each in its own half of its column at
 a pitch of 6 M7 tracks (0.384 um), so a north engine's stream crosses the
 spine and the south engine of its column on M7. Positions under an M7 strap

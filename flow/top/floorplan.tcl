@@ -105,10 +105,14 @@ place_pin -pin_name core_clk -layer M6 -location [list 0 $spine_middle] \
 place_pin -pin_name core_rst_n -layer M4 -location [list 0 4.32] \
   -pin_size {0.576 0.048} -force_to_die_boundary
 
+# Both groups stay within 60 um of the spine, so that the read data and the
+# configuration wires reach the spine's west end without running the length
+# of the west column. On M4 alone 60 um of edge holds 625 pins at two tracks.
+set pin_reach 60.0
 set_io_pin_constraint -pin_names [get_ports axi_*] \
-  -region left:[expr {$spine_middle + 1.0}]-[expr {$die_height - 2.0}]
+  -region left:[expr {$spine_middle + 1.0}]-[expr {$spine_middle + $pin_reach}]
 set_io_pin_constraint -pin_names [concat [get_ports config_*] [get_ports count_*] [get_ports test_*]] \
-  -region left:2.0-[expr {$spine_middle - 1.0}]
+  -region left:[expr {$spine_middle - $pin_reach}]-[expr {$spine_middle - 1.0}]
 
 # The coefficient streams leave on the south edge on M7, across the south
 # engine of their own column, the even engine in the column's west half.
@@ -139,6 +143,8 @@ for {set index 0} {$index < $engine_count} {incr index} {
     set x [expr {$x + $coef_pitch}]
   }
 }
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+# The west edge takes M4 only: M6 carries a supply strap pair every 5.4 um,
+# and a pin placed under one shorts to it.
+place_pins -hor_layers M4 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 
 save_stage $::env(OUTPUT_DB)
