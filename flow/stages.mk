@@ -240,13 +240,17 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # same tree, so the stage takes ten buffers (about 180 ps at SS) from the
 # head of every chain after the tree is built (CTS_DELAY_TRIM).
 #
-# The top's global route still overflows in the west column, where the 256
-# read data wires run down the 10.8 um column to the fetch arbiter, and in
-# the spine beside the engines' count pins. It is routed on with the
-# overflow, and detailed routing stops after ten passes.
+# The top's global route still overflows by 4,830, most of it in the
+# north-west corner beside the AXI pins, and is routed on with the overflow.
+# The detailed router's first pass left 34,876 markers in 40 minutes, and
+# its second stood at 31,190 a third of the way in, after 15 minutes (run
+# 12), so the route stops after two passes (ROUTE_END_ITER counts from 0),
+# the most that fits a session beside the sign-off: the layout then
+# reaches extraction and the whole sign-off, with its shorts and spacing
+# errors counted there.
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
                 CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 CTS_DELAY_TRIM=10 \
-                ALLOW_CONGESTION=5 ROUTE_END_ITER=10 REPORT_DIR=$(TOP_DIR)/reports-route
+                ALLOW_CONGESTION=5 ROUTE_END_ITER=1 REPORT_DIR=$(TOP_DIR)/reports-route
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)

@@ -32,6 +32,8 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    09  engine, ungated SRAM taps    global route +7.4      0         -1.2   0          -     8,810 + 718 hold buffers
    10  top, on engine views of GR   global route -1,717    -1.55e6   -67.4  29,953     -     45,579 cells; DRT-0073 at pin access
    11  engine, routed and signed    sign-off     +57.7     0         +4.8   0          0     44,231 cells, 59.8% (sign-off's count)
+   12  engine, clock pin ECO        sign-off     +57.7     0         +4.8   0          0     same cells; recorded in runs/signoff.csv
+   12  top, M4 pins, trimmed chains global route -786.5    -5.2e5    -74.2  4,830      -     7,725 + 1,170 hold buffers
    === ============================ ============ ========= ========= ====== ========== ===== ============================
 
 The last placement of each level was timed in all three modes, as listed
@@ -63,3 +65,6 @@ The records are:
   pin access that stopped its detailed route.
 - ``11_first_signoff.rst``: the engine's first whole sign-off, the top's
   run on its global route, and the own checks.
+- ``12_pin_access_and_top_route.rst``: the engine clock pin's width, the
+  engine ECO and recorded sign-off, the top's clock balance, global and
+  detailed route.
