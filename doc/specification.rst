@@ -214,8 +214,9 @@ period each, and such a path still fits in one cycle.
 5.1 Engine outline
 ------------------
 
-The engine is 172.8 um wide and 120.96 um high, with its core 2.16 um inside
-each edge (168.48 x 116.64 um, 19,651 um2). Every size and macro position is
+The engine is 172.8 um wide and 127.44 um high, the outline frozen in
+section 11, with its core 2.16 um inside each edge (168.48 x 123.12 um,
+20,743 um2). Every size and macro position is
 a multiple of 2.16 um in y and of 0.108 um in x. The first is a common
 multiple of the row height (0.27 um) and the M4 pitch (0.048 um), and the
 second of the site (0.054 um) and the M1 and M3 pitch (0.036 um), so the
@@ -224,28 +225,26 @@ macro pins stay on track in the mirrored copies of the north row.
 The outline follows from the utilization of the plan, which counts placed
 standard cells without taps, fill and decap, plus the macros, over the core.
 The clock tree and the hold buffers of about 1,500 SRAM inputs come after
-placement and add 2 to 5 points, so the core is sized for about 54% at
-placement and 56% or a little more at sign-off. The figures are listed below.
+placement and add about 5 points, so the core holds about 51% at placement
+and 56% at sign-off. The placement figures are listed below.
 
 .. table:: Engine area
 
    ============================================== ============
    Item                                           Area (um2)
    ============================================== ============
-   placed cells after scan and repair, 32,790     4,979
+   placed cells after scan and repair             4,969
    macros, 2 x 1,404.5 + 702.2 + 5 x 280.9 +      5,618
    3 x 234.1
-   core, 168.48 x 116.64 um                       19,651
-   utilization at placement                       53.9%
+   core, 168.48 x 123.12 um                       20,743
+   utilization at global placement                51.0%
    ============================================== ============
 
 The aspect ratio of the engine follows from the die of section 5.4. With
 ENGINES = 6 the die has three columns of width w and two rows of height h,
 and is 10.8 + 3w + 2 x 2.16 um wide and 2h + 21.6 um high. The 172.8 x
-120.96 um engine gives a die of 533.52 x 263.52 um, 2.02:1. The engine's
-height was taken down from 127.44 um once the clock-gated storage had
-shrunk its cells, which kept the width, and so the die's aspect ratio,
-within the 1.8 to 2.2 of section 5.5.
+127.44 um engine gives a die of 533.52 x 276.48 um, 1.93:1, within the 1.8
+to 2.2 of section 5.5.
 
 5.2 Macro placement
 -------------------
@@ -282,11 +281,11 @@ bounding box).
    count0       fakeregfile_128x64   MY     2.160      2.160
    count1       fakeregfile_128x64   MY     2.160      36.720
    count2       fakeregfile_128x64   MY     2.160      71.280
-   prob         fakeram_256x128      R0     33.804     8.640
+   prob         fakeram_256x128      R0     33.804     10.800
    pareto       fakeram_256x64       MY     50.544     2.160
    token0       fakeregfile_64x64    MY     50.544     45.360
    token1       fakeregfile_64x64    R0     113.724    45.360
-   scan         fakeram_256x128      MY     122.148    8.640
+   scan         fakeram_256x128      MY     122.148    10.800
    count3       fakeregfile_128x64   R0     162.216    2.160
    count4       fakeregfile_128x64   R0     162.216    36.720
    above_nz     fakeregfile_64x64    R0     162.216    71.280
@@ -295,7 +294,7 @@ bounding box).
 Rows stop 2.16 um beside and 1.08 um above and below every macro, and hard
 placement blockages hold the same areas. The 2.16 um at a pin edge is its
 escape channel, in which every pin leaves on M4 and drops to the rows
-beyond. The stacks end at least 13.9 um below the spine edge, which leaves a
+beyond. The stacks end at least 22.5 um below the spine edge, which leaves a
 band across the full width for the port registers and the fetch FIFO.
 
 5.3 Engine pins
@@ -339,20 +338,20 @@ listed below.
    ==================== =================== ==========================================================
    Region               Size (um)           Holds
    ==================== =================== ==========================================================
-   west column          10.8 x 263.52       AXI, configuration, count and test pins, fetch arbiter,
+   west column          10.8 x 276.48       AXI, configuration, count and test pins, fetch arbiter,
                                             configuration decoder, BIST controller, merge root,
                                             reset synchronizer
    south engine row     3 x (172.8 x        engines 0, 2 and 4 in R0
-                        120.96)
+                        127.44)
    spine                522.72 x 21.6       spine stages, coefficient FIFOs, count merge nodes,
                                             clock trunk
    north engine row     3 x (172.8 x        engines 1, 3 and 5 in MX, so both rows face the
-                        120.96)             spine
+                        127.44)             spine
    vertical channels    2.16                power and spacing only, under a hard blockage
    ==================== =================== ==========================================================
 
 The die width is 10.8 + 3 x 172.8 + 2 x 2.16 = 533.52 um and its height
-2 x 120.96 + 21.6 = 263.52 um, an aspect ratio of 2.02. Each side is a
+2 x 127.44 + 21.6 = 276.48 um, an aspect ratio of 1.93. Each side is a
 multiple of 2.16 um, and every engine origin is too. The rows keep the
 engines' keep-out of 2.16 um beside and 1.08 um above and below every
 engine, which leaves 19.44 um of rows in the spine and 8.64 um in the west
@@ -369,9 +368,12 @@ about 32% (run 05).
 
 AXI, configuration, count and test pins are on the west edge, on M4, since
 a pin on M6 lies under a supply strap pair every 5.4 um (run 11: 25 shorts).
-AXI takes the 59 um of edge above the spine's middle and the others the
-59 um below it, so that no wire runs the length of the west column, and
-the clock pin is on M6 at the height of the spine's middle. The six coefficient
+AXI takes the edge from 2 um below the spine's middle to 25 um above the
+spine, and the others the edge from 3 um below the spine's middle to 40 um
+below the spine, so that most wires enter the spine's west end directly.
+With AXI on the 59 um of edge above the spine's middle, its wires filled
+the west column beside the north engine (run 12). The clock pin is on M6
+at the height of the spine's middle. The six coefficient
 streams leave on the south edge on M7, each in its own half of its column at
 a pitch of 6 M7 tracks (0.384 um), so a north engine's stream crosses the
 spine and the south engine of its column on M7. Positions under an M7 strap
@@ -397,7 +399,7 @@ section. Its limits are listed below.
    ============================== ===========================================================
    Check                          Limit
    ============================== ===========================================================
-   engine utilization at place    53 to 59%
+   engine utilization at place    49 to 55%
    macro orientation              R0, MX, MY or R180, and fixed
    macro keep-out                 a blockage 2.16 um beside and 1.0 um above and below, with
                                   no cell inside once the placement is legal
@@ -489,7 +491,9 @@ on M5 from placement on, because the platform's default clock estimate
 flop shifts.
 
 Both trees are built by ``flow/common/cts.tcl`` from LVT buffers (BUFx4,
-BUFx8 and BUFx12f, BUFx12f at the root) with sink clustering. The builder
+BUFx8 and BUFx12f, BUFx12f at the root) with sink clustering, in clusters
+of at most 30 um in the engine, whose leaf nets are bound by their wires
+(run 12: 68 ps of clock slew at TT against 60 on 50 um clusters). The builder
 treats the clock gates as sinks with the insertion delay of their own
 branches and balances them against the ungated registers with delay
 buffers. With BUFx12f alone that balance was coarse, and the registers'
@@ -498,8 +502,11 @@ to about 100 ps (run 09).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 because the builder would otherwise give them a macro tree of their own.
-Each is then joined to the input net of the nearest leaf buffer of the
-ungated register tree, one buffer ahead of the registers. The earlier clock
+Each macro then gets a BUFx4 of its own beside its clock pin, fed from the
+net that feeds the driver of the nearest leaf buffer of the ungated
+register tree, so the macro is clocked one buffer ahead of the registers.
+Joined directly to the leaf's input net, up to three macros loaded that
+net to 390 ps of slew at SS (run 12). The earlier clock
 gives the SRAM inputs part of their 50 ps hold and the read paths the same
 time in setup, and costs the write paths, which end at the collar and the
 macro's setup, as much. A leaf below a clock gate is never taken, because
@@ -558,7 +565,12 @@ tied low.
 The chains are stitched by location on the detailed placement
 (``make scan-engine scan-top``), and every chain's port pair and flops are
 written in shift order to ``scan_chains.txt``, the hand-off chain
-definition. Each flop's QN feeds the next flop's SI, so a chain inverts at
+definition. At the top, the clock tree stage then puts each chain's flops
+in order of falling clock arrival, leaf net by leaf net, with leaves whose
+mean arrivals lie within 25 ps taken nearest first, and writes the file
+again. Nearly every scan path then runs from a later clock to an earlier
+one, which took the hold repair after the tree from 10,784 to 2,759
+buffers for 13 mm more scan wire (run 13). Each flop's QN feeds the next flop's SI, so a chain inverts at
 every flop. The stitched lengths are listed below.
 
 .. table:: Scan chains

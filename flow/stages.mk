@@ -60,7 +60,7 @@ ENGINE_SDC     = constraints/cdec_engine.sdc
 # Outline for about 54% utilization at placement and 56% at sign-off, as
 # derived in the specification, section Floorplan.
 ENGINE_WIDTH     = 172.8
-ENGINE_HEIGHT    = 120.96
+ENGINE_HEIGHT    = 127.44
 ENGINE_DENSITY   = 0.62
 ENGINE_MAX_LAYER = M6
 
@@ -103,8 +103,10 @@ $(ENGINE_DIR)/ci_checks.log: $(ENGINE_DIR)/5_global_place.odb flow/common/ci_che
 # ----------------------------------------------------------------------------
 # Hold is repaired at the slow and fast corners together, with 10 ps over
 # the constraints' uncertainty for flat timing across the levels.
+# Leaf clusters of at most 30 um keep the leaf nets' slew under the clock
+# limit (flow/common/cts.tcl).
 ENGINE_ROUTE_ENV = $(ENGINE_ENV) CORNERS='slow fast' HOLD_MARGIN=10 REPORT_DIR=$(ENGINE_DIR)/reports-route \
-                   ROUTE_END_ITER=$(ROUTE_END_ITER)
+                   ROUTE_END_ITER=$(ROUTE_END_ITER) CTS_CLUSTER_DIAMETER=30
 
 $(ENGINE_DIR)/8_cts.odb: $(ENGINE_DIR)/7_scan.odb flow/common/cts.tcl
 	$(call run_stage,$(ENGINE_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
@@ -240,19 +242,22 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # same tree, so the stage takes ten buffers (about 180 ps at SS) from the
 # head of every chain after the tree is built (CTS_DELAY_TRIM).
 #
-# The top's global route still overflows by 4,830, most of it in the
-# north-west corner beside the AXI pins, and is routed on with the overflow.
-# The detailed router's first pass left 34,876 markers in 40 minutes, and
-# its second stood at 31,190 a third of the way in, after 15 minutes (run
-# 12), so the route stops after two passes (ROUTE_END_ITER counts from 0),
-# the most that fits a session beside the sign-off: the layout then
-# reaches extraction and the whole sign-off, with its shorts and spacing
-# errors counted there.
+# The chains were stitched by location before the tree, so many scan paths
+# ran from an early clock to a late one. On the run 13 floorplan the hold
+# repair after the tree took 10,784 buffers. With each chain put in order
+# of falling clock arrival by leaf net (SCAN_REORDER_FILE, which is
+# rewritten), it took 2,315 and the scan wires grew from 13 to 74 mm; with
+# leaves in 25 ps steps, nearest first, 2,759 and 27 mm.
+#
+# With the AXI pins beside the spine and the hold buffers halved, the
+# global route has no overflow (run 13), so it is repaired on its own
+# parasitics and the detailed route runs to the end.
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
                 CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 CTS_DELAY_TRIM=10 \
-                ALLOW_CONGESTION=5 ROUTE_END_ITER=1 REPORT_DIR=$(TOP_DIR)/reports-route
+                SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
+                ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
 
-$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb flow/common/cts.tcl
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
 
 $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl

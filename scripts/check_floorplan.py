@@ -16,7 +16,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-UTILIZATION_PCT   = (53.0, 59.0)
+# Engine utilization at placement. The clock tree and the hold buffers add
+# about five points by sign-off, where the frozen outline gives 56%.
+UTILIZATION_PCT   = (49.0, 55.0)
 ASPECT_RATIO      = (1.8, 2.2)
 ESCAPE_CHANNEL_UM = 2.16
 EDGE_KEEPOUT_UM   = 1.0

@@ -35,11 +35,21 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 # alone the balancing put five delay buffers ahead of the register tree and
 # the registers' arrivals spread over 241 ps at SS; with the smaller drives
 # as well they spread over 98 ps.
+#
+# The engine's leaf nets are wire-bound: with clusters of the builder's
+# default 50 um diameter, the registers behind the probability cache's clock
+# gates saw 68 ps of clock slew at TT against 60, and a faster buffer moved
+# that by 1 ps (run 12). CTS_CLUSTER_DIAMETER shortens the leaf nets.
 set delay_derate [expr {[info exists ::env(CTS_DELAY_DERATE)] ? $::env(CTS_DELAY_DERATE) : 1.0}]
+set cluster_args {}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)]} {
+  lappend cluster_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
+  {*}$cluster_args \
   -balance_levels \
   -delay_buffer_derate $delay_derate \
   -repair_clock_nets
@@ -118,10 +128,13 @@ if {[info exists ::env(CTS_DELAY_TRIM)] && $::env(CTS_DELAY_TRIM) > 0} {
 # ----------------------------------------------------------------------------
 # SRAM clock taps
 # ----------------------------------------------------------------------------
-# Each SRAM clock pin joins the input net of the leaf buffer nearest to it,
-# one buffer ahead of the registers. The earlier clock gives the SRAM inputs
-# part of their 50 ps hold and the read paths the same time in setup. The
-# write paths, which end at the collar and the macro's setup, give it up.
+# Each SRAM gets a clock buffer of its own, fed from the same net as the
+# driver of the leaf buffer nearest to it, so the SRAM is clocked one buffer
+# ahead of the registers. The earlier clock gives the SRAM inputs part of
+# their 50 ps hold and the read paths the same time in setup. The write
+# paths, which end at the collar and the macro's setup, give it up. Joined
+# straight to the leaf's input net, up to three SRAM clock pins and their
+# wires loaded that net to 390 ps of slew at SS (run 12).
 # A tap must be a leaf of the ungated tree. The leaves below the clock gates
 # look the same, so each candidate's buffer chain is followed up to the
 # clock port, and a clock gate on the way rules it out.
@@ -138,21 +151,29 @@ proc is_leaf_buffer {inst} {
   return [expr {$drives_sinks && [on_ungated_tree $inst]}]
 }
 
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc on_ungated_tree {inst} {
   set net [[$inst findITerm A] getNet]
   while {![llength [$net getBTerms]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver_inst $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
   }
   return 1
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set leaves {}
@@ -165,29 +186,252 @@ if {![llength $leaves]} {
   error "cts: no leaf buffer found"
 }
 
-set tap_level [expr {[info exists ::env(SRAM_CLOCK_TAP)] ? $::env(SRAM_CLOCK_TAP) : "parent"}]
+# SRAM clock pins by macro, so that a macro's read and write clocks share
+# one buffer.
+set sram_pins_by_inst [dict create]
 foreach iterm $sram_clock_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend sram_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu_per_um [$block getDbUnitsPerMicron]
+set tap_index 0
+dict for {sram_name iterms} $sram_pins_by_inst {
+  set sram [$block findInst $sram_name]
+  lassign [box_centre [[lindex $iterms 0] getBBox]] x y
   set nearest ""
   set best 0
   foreach leaf $leaves {
-    set leaf_box [$leaf getBBox]
-    set lx [expr {([$leaf_box xMin] + [$leaf_box xMax]) / 2}]
-    set ly [expr {([$leaf_box yMin] + [$leaf_box yMax]) / 2}]
+    lassign [box_centre [$leaf getBBox]] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $leaf
       set best $distance
     }
   }
-  set pin [expr {$tap_level eq "parent" ? "A" : "Y"}]
-  set tap_net [[$nearest findITerm $pin] getNet]
-  $iterm connect $tap_net
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$tap_net getName]"
+  set parent_net [[$nearest findITerm A] getNet]
+  set parent_driver [net_driver_inst $parent_net]
+  if {$parent_driver eq ""} {
+    error "cts: leaf [$nearest getName] of $sram_name has no driver"
+  }
+  set feed_net [[$parent_driver findITerm A] getNet]
+
+  # The buffer stands just outside the macro's keep-out, level with its
+  # clock pin, and is legalized with the repair buffers below.
+  set macro_box [$sram getBBox]
+  set offset [expr {round(3.5 * $dbu_per_um)}]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set tap_x [expr {[$macro_box xMin] - $offset}]
+  } else {
+    set tap_x [expr {[$macro_box xMax] + $offset}]
+  }
+  set tap_name "clktap_sram_$tap_index"
+  set tap [odb::dbInst_create $block $tap_master $tap_name]
+  set tap_net [odb::dbNet_create $block "${tap_name}_net"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $feed_net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  $tap setLocation $tap_x $y
+  $tap setPlacementStatus PLACED
+  puts "cts: $sram_name clock from $tap_name on [$feed_net getName], beside [$parent_driver getName]"
+  incr tap_index
 }
-puts "cts: SRAM clock pins tapped at the $tap_level of their nearest leaf buffer"
+puts "cts: $tap_index SRAM clock buffers"
+
+# ----------------------------------------------------------------------------
+# Scan order by clock arrival
+# ----------------------------------------------------------------------------
+# The chains were stitched by location before the tree existed, so a flop
+# could feed one whose clock came 150 ps later, behind another clock gate
+# or delay chain. At the top such scan paths were two thirds of the hold
+# misses after the tree. Each chain keeps its flops, its scan input and its
+# sink, and its rising-edge flops are put in order of falling clock
+# arrival, leaf net by leaf net, so nearly every scan path runs from a
+# later clock to an earlier one. Leaves whose mean arrivals lie within one
+# SCAN_ORDER_STEP are taken nearest first, which keeps the scan wires short.
+# The chain file is written again in the new order.
+if {[info exists ::env(SCAN_REORDER_FILE)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set chain_list {}
+  set handle [open $::env(SCAN_REORDER_FILE)]
+  while {[gets $handle line] >= 0} {
+    switch -- [lindex $line 0] {
+      chain {
+        set chain [dict create header $line flops {} block {}]
+      }
+      flop {
+        dict lappend chain flops [string range $line 5 end]
+      }
+      block {
+        dict set chain block $line
+      }
+      end {
+        lappend chain_list $chain
+      }
+    }
+  }
+  close $handle
+  if {![llength $chain_list]} {
+    error "cts: no chain in $::env(SCAN_REORDER_FILE)"
+  }
+
+  set step $::env(SCAN_ORDER_STEP)
+  set moved 0
+  set new_chains {}
+  foreach chain $chain_list {
+    set insts {}
+    foreach name [dict get $chain flops] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "cts: chain flop $name not found"
+      }
+      lappend insts $inst
+    }
+    # The scan input and the sink are read from the database, which may
+    # still hold the order of the stitch.
+    set qn_nets [dict create]
+    foreach inst $insts {
+      dict set qn_nets [[$inst findITerm QN] getNet] 1
+    }
+    set in_nets {}
+    foreach inst $insts {
+      set si_net [[$inst findITerm SI] getNet]
+      if {![dict exists $qn_nets $si_net]} {
+        lappend in_nets $si_net
+      }
+    }
+    set number [lindex [dict get $chain header] 1]
+    if {[llength $in_nets] != 1} {
+      error "cts: chain $number has [llength $in_nets] scan inputs"
+    }
+    set in_net [lindex $in_nets 0]
+    set lockup [$block findInst lockup_$number]
+    if {$lockup ne "NULL"} {
+      set sink [$lockup findITerm D]
+    } else {
+      set port_net [[$block findBTerm "test_scan_out\[$number\]"] getNet]
+      set sink ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set sink [[$iterm getInst] findITerm A]
+        }
+      }
+      if {$sink eq ""} {
+        error "cts: no buffer drives test_scan_out\[$number\]"
+      }
+    }
+    if {![dict exists $qn_nets [$sink getNet]]} {
+      error "cts: the sink of chain $number is not on a chain flop"
+    }
+
+    # Flops on one leaf net share a clock within a few ps. Leaves are taken
+    # in order of falling mean arrival in steps, and within a step the leaf
+    # nearest to the chain's last flop comes next.
+    set falling {}
+    set leaf_members [dict create]
+    set leaf_total [dict create]
+    foreach inst $insts {
+      if {[string match SDFL* [[$inst getMaster] getName]]} {
+        lappend falling $inst
+        continue
+      }
+      set leaf [[$inst findITerm CLK] getNet]
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      dict lappend leaf_members $leaf $inst
+      if {![dict exists $leaf_total $leaf]} {
+        dict set leaf_total $leaf 0.0
+      }
+      dict set leaf_total $leaf [expr {[dict get $leaf_total $leaf] + $arrival}]
+    }
+    set steps [dict create]
+    dict for {leaf members} $leaf_members {
+      set mean [expr {[dict get $leaf_total $leaf] / [llength $members]}]
+      dict lappend steps [expr {-int(floor($mean / $step))}] $members
+    }
+
+    set order $falling
+    set here [box_centre [[lindex $insts 0] getBBox]]
+    foreach key [lsort -integer [dict keys $steps]] {
+      set groups [dict get $steps $key]
+      while {[llength $groups]} {
+        set best_group 0
+        set best_distance -1
+        set index 0
+        foreach group $groups {
+          foreach inst $group {
+            lassign [box_centre [$inst getBBox]] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+              set best_distance $distance
+              set best_group $index
+            }
+          }
+          incr index
+        }
+        set pool [lindex $groups $best_group]
+        set groups [lreplace $groups $best_group $best_group]
+        while {[llength $pool]} {
+          set best_index 0
+          set best_distance -1
+          set index 0
+          foreach inst $pool {
+            lassign [box_centre [$inst getBBox]] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+              set best_distance $distance
+              set best_index $index
+            }
+            incr index
+          }
+          set inst [lindex $pool $best_index]
+          set pool [lreplace $pool $best_index $best_index]
+          lappend order $inst
+          set here [box_centre [$inst getBBox]]
+        }
+      }
+    }
+
+    # A chain must not end on the first stage of a synchronizer.
+    if {[info exists ::env(SYNC_FIRST)] && [string match $::env(SYNC_FIRST) [[lindex $order end] getName]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set net $in_net
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne $net} {
+        $si disconnect
+        $si connect $net
+        incr moved
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    $sink disconnect
+    $sink connect $net
+    dict set chain flops [lmap inst $order {$inst getName}]
+    lappend new_chains $chain
+  }
+
+  set handle [open $::env(SCAN_REORDER_FILE) w]
+  puts $handle "# chain  number  scan_in  scan_out  length"
+  foreach chain $new_chains {
+    puts $handle [dict get $chain header]
+    foreach name [dict get $chain flops] {
+      puts $handle "flop $name"
+    }
+    if {[dict get $chain block] ne ""} {
+      puts $handle [dict get $chain block]
+    }
+    puts $handle "end"
+  }
+  close $handle
+  puts "cts: [llength $new_chains] chains ordered by clock arrival, $moved scan inputs moved"
+}
 
 # ----------------------------------------------------------------------------
 # Propagated clocks

@@ -93,9 +93,7 @@ for {set column 1} {$column < $column_count} {incr column} {
 # ----------------------------------------------------------------------------
 # Edge pins
 # ----------------------------------------------------------------------------
-# The clock enters at the spine's height, where its trunk starts. AXI takes
-# the north half of the west edge, configuration, count and test the south
-# half.
+# The clock enters at the spine's height, where its trunk starts.
 set spine_middle [expr {$engine_height + $spine / 2.0}]
 place_pin -pin_name core_clk -layer M6 -location [list 0 $spine_middle] \
   -pin_size {0.576 0.064} -force_to_die_boundary
@@ -105,14 +103,19 @@ place_pin -pin_name core_clk -layer M6 -location [list 0 $spine_middle] \
 place_pin -pin_name core_rst_n -layer M4 -location [list 0 4.32] \
   -pin_size {0.576 0.048} -force_to_die_boundary
 
-# Both groups stay within 60 um of the spine, so that the read data and the
-# configuration wires reach the spine's west end without running the length
-# of the west column. On M4 alone 60 um of edge holds 625 pins at two tracks.
-set pin_reach 60.0
+# Both groups lie as near the spine as the edge allows, so that the read
+# data and the configuration and count wires enter the spine's west end
+# directly. With the AXI pins over 60 um beside the north engine, their
+# wires filled the west column and six in seven of the router's markers lay
+# there (run 12). AXI takes the spine's north half and 25 um above it, the
+# other groups its south half and the edge below. On M4 at two tracks a
+# pin, 31 um of edge holds the 322 AXI pins and 22 um the 230 others.
+set spine_bottom $engine_height
+set spine_top    [expr {$engine_height + $spine}]
 set_io_pin_constraint -pin_names [get_ports axi_*] \
-  -region left:[expr {$spine_middle + 1.0}]-[expr {$spine_middle + $pin_reach}]
+  -region left:[expr {$spine_middle - 2.0}]-[expr {$spine_top + 25.0}]
 set_io_pin_constraint -pin_names [concat [get_ports config_*] [get_ports count_*] [get_ports test_*]] \
-  -region left:[expr {$spine_middle - $pin_reach}]-[expr {$spine_middle - 1.0}]
+  -region left:[expr {$spine_bottom - 40.0}]-[expr {$spine_middle - 3.0}]
 
 # The coefficient streams leave on the south edge on M7, across the south
 # engine of their own column, the even engine in the column's west half.
