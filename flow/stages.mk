@@ -250,12 +250,12 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # leaves in 25 ps steps, nearest first, 2,759 and 27 mm.
 #
 # With the AXI pins beside the spine and the hold buffers halved, the
-# global route has no overflow (run 13), so it is repaired on its own
-# parasitics and the detailed route runs to the end.
+# global route has no overflow (run 13), and the detailed route runs to
+# the end.
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
                 CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 CTS_DELAY_TRIM=10 \
                 SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
-                ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
+                REPAIR_ON_PLACEMENT=1 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)

@@ -23,7 +23,17 @@ proc repair_all {} {
   detailed_placement
 }
 
-if {![info exists ::env(ALLOW_CONGESTION)]} {
+if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
+  # At the top, hold repair on global-route parasitics legalized and
+  # rerouted after every few buffers, 15 rounds in 14 minutes for 200 of
+  # about 1,000 endpoints (run 13). The repair is therefore made on
+  # placement parasitics and the layout routed once, and the hold misses
+  # that the routed parasitics show are left to the routed layout.
+  estimate_parasitics -placement
+  repair_all
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/congestion.rpt
+} elseif {![info exists ::env(ALLOW_CONGESTION)]} {
   # Repair moves and adds cells, so the routes are mended incrementally.
   global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $report_dir/congestion.rpt
