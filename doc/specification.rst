@@ -692,7 +692,6 @@ column, two channels of 2.16 um between the columns and the 21.6 um spine.
    cdec_top       533.52 x 276.48        147,507.6
    ============== ====================== ================
 
-The die is 1.93:1, and its plain channels are 2.16 um wide. About 9,500 of
-the engine's cells are hold buffers after the clock tree, most of them on
-scan paths between branches of different delay (run 09). A tree that
-narrows that spread will leave the engine below 56% in this outline.
+The die is 1.93:1, and its plain channels are 2.16 um wide. Both levels
+are built at this outline from run 13 on, where the routed engine holds
+55.4% by the plan's count, with about 8,000 hold buffers after the tree.

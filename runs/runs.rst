@@ -34,6 +34,9 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    11  engine, routed and signed    sign-off     +57.7     0         +4.8   0          0     44,231 cells, 59.8% (sign-off's count)
    12  engine, clock pin ECO        sign-off     +57.7     0         +4.8   0          0     same cells; recorded in runs/signoff.csv
    12  top, M4 pins, trimmed chains global route -786.5    -5.2e5    -74.2  4,830      -     7,725 + 1,170 hold buffers
+   13  engine, 127.44 um, SRAM bufs sign-off     +100.9    0         +3.4   0          0     42,262 cells, 55.8% (sign-off's count)
+   13  top, scan order, pins on spine global route -1,416  -1.06e6   -35.0  0          -     28,224 cells; 1,781 + 56 hold buffers
+   13  top, routed to the end         sign-off     -75.5     -841      -19.4  0          224   28,224 cells, 366.1 mW, IR 2.60%
    === ============================ ============ ========= ========= ====== ========== ===== ============================
 
 The last placement of each level was timed in all three modes, as listed
@@ -68,3 +71,6 @@ The records are:
 - ``12_pin_access_and_top_route.rst``: the engine clock pin's width, the
   engine ECO and recorded sign-off, the top's clock balance, global and
   detailed route.
+- ``13_frozen_outline_and_scan_order.rst``: both levels rebuilt with the
+  engine at the frozen outline, SRAM clock buffers, the top's scan order
+  by clock arrival, its route and sign-off.

@@ -20,45 +20,48 @@ that cover them are in `doc/design_review.rst`, and the run records in
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 6e4b02a. The
-first full pass took the engine through its clock tree, routing, fill, GDS,
-hand-off views and a whole `signoff` run, and the top through its clock
-tree and global route, where its detailed route stops at the engines'
-clock pins (run 10). The top's sign-off therefore ran on its global-route
-database with fill. Every check that is not met stands in
+The block is **not signed off**. The RTL is frozen at commit 6e4b02a, and
+both levels are built at the outline frozen for the limits: 172.8 x
+127.44 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
+(specification, section 11). The committed stages take both levels from
+synthesis to GDS (run 13). The engine's whole `signoff` run is open only on
+its clock pin slew. The top routes with no violation and passes LVS, but
+misses setup by 75 ps and hold by 19 ps, its port register skew, the slew
+limit on its long spine nets, its share of the IR drop and a width rule on
+its M6 and M7 pins. Every check that is not met stands in
 `signoff/pending` with its figure, and the own checks in the same file
-under keys without a colon. The outline for the limits is 172.8 x 127.44 um
-for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
-(specification, section 11).
+under keys without a colon.
 
 The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
-figures of the engine come from a whole `signoff run
-signoff/cdec_engine.toml` on the engine layout that the committed stages
-build (run 11). The top's figures come from its global-route database,
-which was built on engine views of the engine's global route (run 10). The
-own checks ran on the same layouts.
+figures come from whole `signoff run` sessions of both levels on the
+layouts that the committed stages build (run 13), and the own checks ran
+on the same layouts. Power and IR drop rest on the SRAM macros' typical
+view and are estimates.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
 | Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
-| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                  | 11                  |
-| Engine setup and hold, all modes       | no violation          | setup +57.7 ps (SS), hold +4.8 ps (FF), every mode | 11                  |
-| Top setup and hold                     | no violation          | not met: -1,717 ps setup, -67 ps hold at global route | 10   |
-| Engine routing and DRC                 | clean                 | 0 router violations; DRC and LVS pass      | 11                  |
-| Engine utilization (plan's count)      | 56% at the freeze     | 59.4% in 172.8 x 120.96 um; 56.2% in the frozen 172.8 x 127.44 um | 11 |
-| Die                                    | about 2:1             | 533.52 x 276.48 um at the freeze, 1.93:1   | 11                  |
-| Engine clock insertion, SS             | about 250 ps (plan)   | 238.5 to 380.6 ps, mean 295.9 ps           | 11                  |
-| Engine port register spread, SS        | 30 ps of the mean     | 55.8 ps (own check); sign-off's port skew passes | 11            |
-| SLVT share                             | at most 25%           | 5.5% (engine), 3.9% (top)                  | 11                  |
-| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top not run (no routed top) | 11                  |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 11 |
-| Test gates on SRAM pins                | at most one           | one (collar mux)                           | 11                  |
-| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists   | 11                  |
-| Engine cells                           | 24,000 planned        | 33,971 at synthesis, 44,231 routed (about 9,500 hold buffers) | 03, 09 |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 45,579 at global route | 01, 10             |
-| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top passes         | 11                  |
+| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                  | 13                  |
+| Engine setup and hold, all modes       | no violation          | setup +100.9 ps (SS), hold +3.4 ps (FF)    | 13                  |
+| Top setup and hold, all modes          | no violation          | not met: setup -75.5 ps (51 endpoints), output -49.1 ps (16), hold -19.4 ps (89) | 13 |
+| Flat timing, both levels               | no violation          | not met: setup -75.5 ps (SS), hold -19.4 ps (FF), 3,226 drivers without parasitics | 13                  |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; engine DRC and LVS pass; top LVS passes, DRC fails on 224 pin shapes of 0.064 um on M6 and M7 | 13 |
+| Engine utilization (plan's count)      | 56% at the freeze     | 55.4% in 172.8 x 127.44 um                 | 13                  |
+| Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
+| Engine clock insertion, SS             | about 250 ps (plan)   | 231.3 to 330.1 ps, mean 288.4 ps           | 13                  |
+| Engine port register spread, SS        | 30 ps of the mean     | 38.2 ps (own check); sign-off's port skew passes | 13            |
+| Top registers against engine registers | 30 ps                 | 179.4 ps at SS (own check); sign-off's port skew 139.7 ps against 62.5 | 13 |
+| Clock pin slew, TT                     | 60 ps                 | 72.9 ps engine (60 pins), 62.3 ps top (5 pins) | 13              |
+| SLVT share                             | at most 25%           | 5.6% (engine), 6.1% (top)                  | 13                  |
+| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; 2.60% top (not met)         | 13                  |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 13 |
+| Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
+| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists   | 13                  |
+| Engine cells                           | 24,000 planned        | 33,971 at synthesis, 42,262 routed (about 8,000 hold buffers) | 03, 13 |
+| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 28,224 routed         | 01, 13              |
+| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top passes         | 13                  |
 
 ## Tools
 
