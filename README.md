@@ -103,4 +103,4 @@ Every command runs from the project's root. The tests are run with
 Continuous integration runs `.ci/run`, which calls `make test` (with
 coverage), `make mutants`, the CI flow with the floorplan check, and the
 early sign-off of both levels. A dry run from a clean clone with an empty
-HOME took 19 min 51 s at commit 8b00874.
+HOME took 16 min 17 s at commit 76c2d66.
