@@ -157,13 +157,23 @@ def read_summary(folder):
     return values
 
 
+# Whole misses count only drivers whose net has a load; the others are
+# returned apart.
 def read_annotation(folder):
     text = (folder / "annotation.rpt").read_text() if (folder / "annotation.rpt").is_file() else ""
     whole = re.search(r"^Found (\d+) unannotated drivers\.", text, re.M)
     partial = re.search(r"^Found (\d+) partially unannotated drivers\.", text, re.M)
     if not whole or not partial:
         raise ValueError("annotation.rpt could not be parsed")
-    return int(whole.group(1)), int(partial.group(1))
+    path = folder / "unannotated_loaded.rpt"
+    text = path.read_text() if path.is_file() else ""
+    loaded = re.search(r"^Found (\d+) unannotated drivers with loads\.", text, re.M)
+    unloaded = re.search(r"^Found (\d+) unannotated drivers without loads\.", text, re.M)
+    if not loaded or not unloaded:
+        raise ValueError("unannotated_loaded.rpt could not be parsed")
+    if int(loaded.group(1)) + int(unloaded.group(1)) != int(whole.group(1)):
+        raise ValueError("unannotated_loaded.rpt does not add up to annotation.rpt")
+    return int(loaded.group(1)), int(partial.group(1)), int(unloaded.group(1))
 
 
 # Returns the findings that count and those set aside, as (warning, name).
@@ -239,10 +249,11 @@ def judge(mode, corner, folder, status, wall, development):
         misses.append(f"summary: {error}")
 
     try:
-        whole, partial = read_annotation(folder)
+        whole, partial, unloaded = read_annotation(folder)
         row["unannotated"] = f"{whole}/{partial}"
+        row["unloaded"] = f"{unloaded}"
         if whole or partial:
-            misses.append(f"{whole} drivers unannotated and {partial} partly (unannotated.rpt)")
+            misses.append(f"{whole} loaded drivers unannotated and {partial} partly (unannotated_loaded.rpt)")
     except ValueError as error:
         misses.append(str(error))
 
@@ -262,6 +273,7 @@ COLUMNS = (("mode", "mode", "{}"), ("corner", "corner", "{}"), ("setup WNS", "se
            ("setup TNS", "setup_tns_ps", "{}"), ("setup viol", "setup_violations", "{}"),
            ("hold WNS", "hold_wns_ps", "{}"), ("hold TNS", "hold_tns_ps", "{}"),
            ("hold viol", "hold_violations", "{}"), ("unannotated", "unannotated", "{}"),
+           ("no load", "unloaded", "{}"),
            ("check_setup", "check_setup", "{}"), ("wall s", "wall", "{:.0f}"), ("GB", "memory", "{:.1f}"))
 
 
@@ -352,7 +364,7 @@ def main():
              f"# top SPEF        {inputs[2] or 'none'}",
              f"# engine SPEF     {inputs[3] or 'none'}",
              f"# period cut      {args.period_cut:g} ps",
-             "# slack in ps; unannotated is whole/partial drivers; check_setup is counted+reset findings", ""]
+             "# slack in ps; unannotated is whole/partial drivers with loads, no load counts drivers without; check_setup is counted+reset findings", ""]
     lines += table(rows) + [""]
     lines += [f"miss: {miss}" for miss in misses]
     verdict = f"FLAT TIMING FAIL ({len(misses)} misses)" if misses else "FLAT TIMING PASS"

@@ -127,6 +127,46 @@ step "parasitics read again"
 
 report_parasitic_annotation > $out_dir/annotation.rpt
 report_parasitic_annotation -report_unannotated > $out_dir/unannotated.rpt
+
+# Unannotated drivers split by whether their net has a load. The clock
+# tree's dummy loads and unread inputs drive no net, so nothing is missing.
+set handle [open $out_dir/unannotated.rpt]
+set listed [split [read $handle] "\n"]
+close $handle
+set loaded {}
+set unloaded 0
+foreach line $listed {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $pattern]
+  }
+  if {[llength $pin] != 1} {
+    error "flat: unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {[llength $net]} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] \
+      + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
+  }
+  if {$loads} {
+    lappend loaded $name
+  } else {
+    incr unloaded
+  }
+}
+set handle [open $out_dir/unannotated_loaded.rpt w]
+puts $handle "Found [llength $loaded] unannotated drivers with loads."
+puts $handle "Found $unloaded unannotated drivers without loads."
+foreach name $loaded {
+  puts $handle " $name"
+}
+close $handle
 check_setup -verbose > $out_dir/check_setup.rpt
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
