@@ -13,6 +13,22 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 
 set corner $::env(CORNERS)
+
+# Mean register clock arrival, to which the top balances its own registers
+set total 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "abstract: no register found"
+}
+set handle [open $::env(ABSTRACT_DIR)/cdec_engine_$corner.clock w]
+puts $handle [format "mean_register_arrival_ps %.2f" [expr {$total / $count}]]
+close $handle
 write_timing_model -library_name cdec_engine_$corner -cell_name cdec_engine \
   $::env(ABSTRACT_DIR)/cdec_engine_$corner.lib
 
