@@ -460,10 +460,17 @@ every crossing.
    M1, M2  0.018         0.54        horizontal rails in the west column and spine
    M5      0.12          5.4         vertical   straps in the west column and spine
    M6      0.288         5.4         horizontal straps in the west column and spine
-   M7      0.544         5.4         vertical   straps over the die and the engines
-   M8      1.6           12.5        horizontal mesh
-   M9      1.6           12.5        vertical   mesh, fed from the bumps
+   M7      0.544         4.86        vertical   straps over the die and the engines
+   M8      2.0           6.25        horizontal mesh
+   M9      2.0           6.25        vertical   mesh, fed from the bumps
    ======= ============= =========== ========== =============================================
+
+The M7 pitch divides the column pitch of 174.96 um 36 times, and the
+offset of 4.044 um puts every engine's centre midway between a VSS strap
+and the VDD strap beside it. The drop analysis feeds a hardened block's
+current into its supply pins at the block's centre, and with the centres up
+to 2 um from the nearest strap the drop read 2.60% (run 13). The M8 and M9
+straps are as wide as the deck allows (2 um), at half the former pitch.
 
 The vias from M6 to M7 are cut at a pitch of 78 nm and those from M8 to M9
 at 114 nm, because the default arrays break the V6 spacing rule and the
@@ -512,18 +519,42 @@ time in setup, and costs the write paths, which end at the collar and the
 macro's setup, as much. A leaf below a clock gate is never taken, because
 its clock stops with the gate.
 
-The top's tree balances the top's flops to the engines' registers through
-the insertion delay in the engine's timing model. That delay is the
-engine's latest register at SS, about 100 ps past the registers' mean, and
-the builder meets it with chains of lightly loaded delay buffers ahead of
-the top's leaves, below which the clock gates and their gated trees add
-about 80 ps more. With the builder's own derate the top's registers still
-arrived 180 ps after the engines' mean register at SS and 157 ps after it
-at FF, so the stage then takes ten buffers (about 180 ps at SS, 100 ps at
-FF) from the head of every chain (run 12). Setup and hold are repaired after the tree at
-SS and FF together, with the constraints read again so that the port
-budgets count from the registers' mean arrival, and with 10 ps of hold
-margin for flat timing across the levels.
+At the top the engines' clock pins are taken off the net as well, and the
+builder's tree serves the top's registers alone. The engines get a trunk
+of BUFx12f buffers: from a buffer at the clock port along the spine, with a
+repeater every 90 um or less, to a hub at the middle column. The hub's net
+ends in three branch buffers half a column pitch to either side, and each
+branch drives the column driver between the two engines of one column over
+another half pitch, the middle column's branch doubling back. Every engine
+pin is so reached through the same seven buffers and the same wire
+lengths. In run 13 the builder's macro tree reached the six pins between
+299 and 416 ps at SS.
+
+The top's registers are balanced to the engines' mean register, which lies
+the engine's own mean register arrival after its clock pin (283.7 ps at SS
+in run 13, written with the engine's timing views). Chains of BUFx2 delay
+buffers between the clock port and the first buffer of each side set the
+two means level. Below the port the builder balances gated and free
+branches coarsely, and the top's registers spread from 546 to 725 ps
+at SS. Going down the register tree, each buffer and clock gate therefore
+gets as many delay buffers at its input as every register below it can
+take before the arrival that 90% of the registers meet, so a delay is
+added once for a whole branch. On a trial of run 14 that took 264
+buffers and narrowed the spread to 53 ps, before the chains set the means
+level again.
+
+Leaf nets whose registers span more than 45 um are cut in two at the
+median of their longer side, and the second half gets a copy of the leaf
+buffer fed from the same net, so every register keeps its number of
+buffers from the root. A register on a net of the tree's upper levels
+further than 22.5 um from the driver gets a copy of that driver beside it.
+The small trees below the probability cache's clock gates had leaves of up
+to 80 um and 73 ps of clock slew at TT against 60 (run 13).
+
+Setup and hold are repaired after the tree at SS and FF together, with the
+constraints read again so that the port budgets count from the registers'
+mean arrival, and with 10 ps of hold margin for flat timing across the
+levels.
 
 8. Modes, reset and test
 ========================

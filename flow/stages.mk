@@ -103,10 +103,11 @@ $(ENGINE_DIR)/ci_checks.log: $(ENGINE_DIR)/5_global_place.odb flow/common/ci_che
 # ----------------------------------------------------------------------------
 # Hold is repaired at the slow and fast corners together, with 10 ps over
 # the constraints' uncertainty for flat timing across the levels.
-# Leaf clusters of at most 30 um keep the leaf nets' slew under the clock
-# limit (flow/common/cts.tcl).
+# Leaf clusters of at most 30 um, and leaf nets cut where their registers
+# span more than 45 um, keep the clock pin slew under the limit
+# (flow/common/cts.tcl).
 ENGINE_ROUTE_ENV = $(ENGINE_ENV) CORNERS='slow fast' HOLD_MARGIN=10 REPORT_DIR=$(ENGINE_DIR)/reports-route \
-                   ROUTE_END_ITER=$(ROUTE_END_ITER) CTS_CLUSTER_DIAMETER=30
+                   ROUTE_END_ITER=$(ROUTE_END_ITER) CTS_CLUSTER_DIAMETER=30 CTS_LEAF_SPAN=45
 
 $(ENGINE_DIR)/8_cts.odb: $(ENGINE_DIR)/7_scan.odb flow/common/cts.tcl
 	$(call run_stage,$(ENGINE_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
@@ -148,7 +149,7 @@ $(ENGINE_DIR)/cdec_engine_%.lib: $(ENGINE_ABSTRACT_DB) $(ENGINE_DIR)/cdec_engine
 	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 CDEC_ABSTRACT=1 CORNERS=$* ABSTRACT_DIR=$(ENGINE_DIR) \
 	  SPEF_FILE=$(ENGINE_DIR)/cdec_engine.spef INPUT_DB=$<,flow/engine/abstract.tcl)
 
-$(ENGINE_DIR)/cdec_engine.lef: $(ENGINE_DIR)/cdec_engine_slow.lib
+$(ENGINE_DIR)/cdec_engine.lef $(ENGINE_DIR)/cdec_engine_slow.clock: $(ENGINE_DIR)/cdec_engine_slow.lib
 
 ENGINE_VIEWS = $(ENGINE_DIR)/cdec_engine.lef $(foreach corner,slow typical fast,$(ENGINE_DIR)/cdec_engine_$(corner).lib)
 
@@ -179,7 +180,10 @@ TOP_DENSITY     = 0.55
 TOP_MAX_LAYER   = M7
 
 # M7 straps (offset, width, spacing, pitch), shared with the pin placement.
-TOP_M7_STRAPS   = 1.0 0.544 0.544 5.4
+# The pitch of 4.86 um divides the column pitch of 174.96 um 36 times, and
+# the offset puts every engine's centre (97.2 um for the first column)
+# midway between a VSS strap and the VDD strap after it.
+TOP_M7_STRAPS   = 4.044 0.544 0.544 4.86
 
 # Global route derating by layer. Over the engines M7 carries only the
 # coefficient streams, and the router already removes the straps' tracks and
@@ -190,11 +194,19 @@ TOP_M7_STRAPS   = 1.0 0.544 0.544 5.4
 # their tracks and M2, which the cells' pins crowd, keeps 70%.
 TOP_ROUTE_ADJUSTMENT = M2 0.3 M3-M6 0.15 M7 0.0
 
+# The west column holds the buffers of the 552 west-edge ports. With the
+# register tree balanced, its vertical layers ran out north of the spine,
+# and the AXI wires jogged onto the north engine's edge, where the engine
+# leaves no track (19 to 54 overflows, trials of run 14). The column's
+# layers keep all their tracks.
+TOP_ROUTE_FULL_REGIONS = 0 0 $(TOP_WEST_COLUMN) 276.48 {M3 M4 M5 M6}
+
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
           BLOCK_LEFS=$(ENGINE_DIR)/cdec_engine.lef BLOCK_LIBS_SLOW=$(ENGINE_DIR)/cdec_engine_slow.lib \
           TOP_WEST_COLUMN=$(TOP_WEST_COLUMN) TOP_SPINE=$(TOP_SPINE) TOP_CHANNEL=$(TOP_CHANNEL) \
           PLACE_DENSITY=$(TOP_DENSITY) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)'
+          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' \
+          ROUTE_FULL_REGIONS="$(TOP_ROUTE_FULL_REGIONS)"
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ENGINE_VIEWS) flow/top/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl)
@@ -230,17 +242,17 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # ----------------------------------------------------------------------------
 # Top clock tree, routing and final layout
 # ----------------------------------------------------------------------------
-# The tree balances the top's flops to the engines' registers through the
-# insertion delay in the engine's timing model. That delay is the engine's
-# latest register at SS, about 100 ps past their mean, and the builder meets
-# it with chains of lightly loaded delay buffers ahead of the top's leaves;
-# the clock gates and their gated trees add about 80 ps below the leaves.
-# With seven tenths of the chains (the builder's derate) the top's
-# registers arrived at 798 ps on average at SS, 180 ps after the engines'
-# mean register, and 157 ps after it at FF, and the count merge's flops
-# took a dozen hold buffers a bit (run 12). A derate of two tenths gave the
-# same tree, so the stage takes ten buffers (about 180 ps at SS) from the
-# head of every chain after the tree is built (CTS_DELAY_TRIM).
+# The engines' clock pins get a trunk of their own, laid out so that every
+# pin is reached through the same buffers and lengths of wire, and the
+# builder's tree serves the top's registers alone. A chain of delay buffers
+# then puts the top's mean register on the engines' mean register at SS
+# (CTS_CHAIN_STEP is a chain buffer's delay there), from the engine's own
+# mean arrival written with its views. In run 13 the builder reached the
+# engine pins between 299 and 416 ps, and the top's registers spread from
+# 488 to 730 ps around the engines' mean register at 667 ps. Below the
+# port the register tree is then balanced to the arrival that
+# TOP_BALANCE_PERCENT of the top's registers meet, with delay buffers as
+# high in the tree as each branch allows (flow/common/cts.tcl).
 #
 # The chains were stitched by location before the tree, so many scan paths
 # ran from an early clock to a late one. On the run 13 floorplan the hold
@@ -252,12 +264,15 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # With the AXI pins beside the spine and the hold buffers halved, the
 # global route has no overflow (run 13), and the detailed route runs to
 # the end.
-TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
-                CORNERS='slow fast' HOLD_MARGIN=10 CTS_DELAY_DERATE=0.7 CTS_DELAY_TRIM=10 \
-                SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
-                REPAIR_ON_PLACEMENT=1 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
+TOP_BALANCE_PERCENT ?= 90
 
-$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt flow/common/cts.tcl
+TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
+                CORNERS='slow fast' HOLD_MARGIN=10 CTS_LEAF_SPAN=45 \
+                ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 CTS_BALANCE_PERCENT=$(TOP_BALANCE_PERCENT) \
+                SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
+                REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
+
+$(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine_slow.clock flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
 
 $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl

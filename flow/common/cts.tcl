@@ -7,6 +7,10 @@ source $::env(FLOW_DIR)/common/floorplan_util.tcl
 load_stage $::env(INPUT_DB)
 set block [ord::get_db_block]
 
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
@@ -26,6 +30,21 @@ foreach inst [macro_instances] {
   }
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# At the top the engines' clock pins are taken off as well. The builder
+# would put them on a macro tree of its own, and in run 13 it reached the six
+# pins between 299 and 416 ps at SS. They get the trunk built below.
+set engine_clock_pins {}
+if {[info exists ::env(ENGINE_CLOCK_FILE)]} {
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq "cdec_engine"} {
+      set iterm [$inst findITerm core_clk]
+      lappend engine_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+  puts "cts: [llength $engine_clock_pins] engine clock pins taken off the tree"
+}
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -53,6 +72,409 @@ clock_tree_synthesis \
   -balance_levels \
   -delay_buffer_derate $delay_derate \
   -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Leaf split
+# ----------------------------------------------------------------------------
+# The builder's small trees below the probability cache's clock gates end in
+# leaves whose registers lie up to 80 um apart (half-perimeter), and the
+# wire alone took their clock pin slew to 73 ps at TT against 60 (run 13).
+# A leaf net wider than CTS_LEAF_SPAN is cut in two at the median of its
+# longer side, and the second half gets a copy of the leaf buffer fed from
+# the same net, so every register keeps its number of buffers from the
+# root. Each buffer moves to the centre of its half.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sink_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sinks_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [sink_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc place_at_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [sink_centre $iterm] sx sy
+    incr x $sx
+    incr y $sy
+  }
+  set count [llength $sinks]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+if {[info exists ::env(CTS_LEAF_SPAN)]} {
+  set span_limit [expr {round($::env(CTS_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set leaf 1
+    foreach iterm [leaf_sinks $net] {
+      if {[string match clkbuf* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend queue $inst
+    }
+  }
+
+  # A register that hangs on a net of the tree's upper levels gets a copy
+  # of that net's driver beside it, when it lies further from the driver
+  # than half the span.
+  set split_count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || $inst in $queue} {
+      continue
+    }
+    set driver_centre [box_centre [$inst getBBox]]
+    set far {}
+    foreach iterm [leaf_sinks [[$inst findITerm Y] getNet]] {
+      lassign [sink_centre $iterm] x y
+      set distance [expr {abs($x - [lindex $driver_centre 0]) + abs($y - [lindex $driver_centre 1])}]
+      if {[is_register [$iterm getInst]] && $distance > $span_limit / 2} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set name "clkbuf_split_$split_count"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $far
+    lappend queue $copy
+    incr split_count
+  }
+
+  while {[llength $queue]} {
+    set driver [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [[$driver findITerm Y] getNet]
+    set sinks [leaf_sinks $net]
+    lassign [sinks_span $sinks] span_x span_y
+    if {[llength $sinks] < 2 || $span_x + $span_y <= $span_limit} {
+      continue
+    }
+
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set ordered [lsort -integer -index 0 [lmap iterm $sinks {
+      list [lindex [sink_centre $iterm] $axis] $iterm
+    }]]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 1}]
+    set second [lmap pair [lrange $ordered $half end] {lindex $pair 1}]
+
+    set name "clkbuf_split_$split_count"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $driver $first
+    place_at_centre $copy $second
+    lappend queue $driver $copy
+    incr split_count
+  }
+  puts "cts: $split_count leaf nets split at a span of $::env(CTS_LEAF_SPAN) um"
+}
+
+# ----------------------------------------------------------------------------
+# Engine trunk
+# ----------------------------------------------------------------------------
+# The engines' clock pins face each other across the spine, one pair in each
+# column. The trunk runs from a buffer at the clock port along the spine to
+# a hub at the middle column. The hub's net ends in two branch buffers half
+# a column pitch to either side, and each branch buffer drives the column
+# driver of one column over another half pitch, the middle column's branch
+# doubling back. Every engine pin is so reached through the same buffers
+# and the same lengths of wire.
+proc add_clock_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+if {[llength $engine_clock_pins]} {
+  set trunk_master BUFx12f_ASAP7_75t_L
+  set port_net [[$block findBTerm core_clk] getNet]
+
+  # Columns of engine pins, west to east
+  set columns [dict create]
+  foreach iterm $engine_clock_pins {
+    lassign [box_centre [$iterm getBBox]] x y
+    dict lappend columns $x $iterm
+  }
+  set column_xs [lsort -integer [dict keys $columns]]
+  if {[llength $column_xs] != 3} {
+    error "cts: [llength $column_xs] engine columns, the trunk is laid out for three"
+  }
+  set spine_y 0
+  foreach iterm $engine_clock_pins {
+    incr spine_y [lindex [box_centre [$iterm getBBox]] 1]
+  }
+  set spine_y [microns [expr {$spine_y / [llength $engine_clock_pins]}]]
+  lassign [lmap x $column_xs {microns $x}] west_x hub_x east_x
+  set half_pitch [expr {($east_x - $west_x) / 4.0}]
+
+  # Port to hub, a repeater every 90 um or less
+  set net [add_clock_buffer clktrunk_root $trunk_master $port_net 2.0 $spine_y]
+  set stages [expr {int(ceil(($hub_x - 2.0) / 90.0))}]
+  for {set k 1} {$k < $stages} {incr k} {
+    set x [expr {2.0 + $k * ($hub_x - 2.0) / $stages}]
+    set net [add_clock_buffer clktrunk_repeater_$k $trunk_master $net $x $spine_y]
+  }
+  set hub_net [add_clock_buffer clktrunk_hub $trunk_master $net $hub_x $spine_y]
+
+  # Branches and column drivers
+  set branch_x [list [expr {$hub_x - $half_pitch}] [expr {$hub_x - $half_pitch}] [expr {$hub_x + $half_pitch}]]
+  foreach column_x $column_xs bx $branch_x index {0 1 2} {
+    set branch_net [add_clock_buffer clktrunk_branch_$index $trunk_master $hub_net $bx [expr {$spine_y + 1.08 * $index}]]
+    set column_net [add_clock_buffer clktrunk_column_$index $trunk_master $branch_net [microns $column_x] $spine_y]
+    foreach iterm [dict get $columns $column_x] {
+      $iterm connect $column_net
+    }
+  }
+  puts [format "cts: engine trunk of %d repeaters to a hub at %.1f um, branches of %.1f um" \
+    [expr {$stages - 1}] $hub_x $half_pitch]
+
+  # ----------------------------------------------------------------------------
+  # Register tree against the engines
+  # ----------------------------------------------------------------------------
+  # The top's registers are balanced to the engines' mean register, which
+  # lies the engine's own mean register arrival (written with its timing
+  # views) after its clock pin. The earlier side gets a chain of delay
+  # buffers between the clock port and its first buffer.
+  set handle [open $::env(ENGINE_CLOCK_FILE)]
+  set engine_tree [lindex [read $handle] end]
+  close $handle
+
+  set register_pins {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+      lappend register_pins "[$inst getName]/CLK"
+    }
+  }
+  set engine_pins [lmap iterm $engine_clock_pins {string cat "[[$iterm getInst] getName]/core_clk"}]
+
+  # Each side's chain is a list of buffers, the one at the port first. They
+  # stand at the spine's west end, beside the west column, whose rows the
+  # port buffers fill: 12 chain buffers there pushed the AXI port buffers
+  # north, and their wires overflowed the global route over the north
+  # engine (trial of run 14).
+  set chain_x [expr {$west_x - $half_pitch + 2.0}]
+  set chains [dict create registers {} engines {}]
+  set chain_index 0
+  proc side_head {side} {
+    if {[llength [dict get $::chains $side]]} {
+      return [list [lindex [dict get $::chains $side] 0]]
+    }
+    set heads {}
+    foreach iterm [$::port_net getITerms] {
+      set is_trunk [expr {[[$iterm getInst] getName] eq "clktrunk_root"}]
+      if {$is_trunk == ($side eq "engines")} {
+        lappend heads [$iterm getInst]
+      }
+    }
+    return $heads
+  }
+
+  proc balance_chains {} {
+    for {set round 0} {$round < 5} {incr round} {
+      estimate_parasitics -placement
+      set register_mean [mean_arrival $::register_pins]
+      set engine_mean [expr {[mean_arrival $::engine_pins] + $::engine_tree}]
+      set gap [expr {$engine_mean - $register_mean}]
+      puts [format "cts: round %d, engines' mean register %.1f ps, top's mean register %.1f ps" \
+        $round $engine_mean $register_mean]
+      set count [expr {int(round(abs($gap) / $::env(CTS_CHAIN_STEP)))}]
+      if {$count == 0} {
+        return
+      }
+
+      # Chains only grow. Taking the first buffer off the registers' side
+      # puts the long wire to the tree's root back on the port's net, which
+      # slows both sides by 30 ps, and the rounds then oscillated.
+      set early [expr {$gap > 0 ? "registers" : "engines"}]
+      for {set k 0} {$k < $count} {incr k} {
+        set heads [side_head $early]
+        set name clkdelay_$::chain_index
+        set net [add_clock_buffer $name BUFx2_ASAP7_75t_L $::port_net \
+          [expr {$::chain_x + 0.3 * $::chain_index}] [expr {$::spine_y - 4.0}]]
+        foreach head $heads {
+          set iterm [$head findITerm A]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        dict set ::chains $early [linsert [dict get $::chains $early] 0 [$::block findInst $name]]
+        incr ::chain_index
+      }
+    }
+  }
+
+  set_propagated_clock [all_clocks]
+  balance_chains
+
+  # ----------------------------------------------------------------------------
+  # Register tree balance
+  # ----------------------------------------------------------------------------
+  # The builder balances gated and free branches coarsely: after the chain
+  # the top's registers spread from 500 to 680 ps at SS, the gated trees of
+  # the count merge and coefficient FIFOs latest (trial of run 14). Every
+  # register is therefore brought to the arrival that CTS_BALANCE_PERCENT of
+  # the registers meet. Going down the tree from its root, each buffer or
+  # clock gate gets as many delay buffers at its input as every register
+  # below it can take, so a delay is added once for a whole branch. The
+  # engines then follow the registers through the chains above.
+  proc clock_output {inst} {
+    foreach name {Y GCLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc clock_input {inst} {
+    foreach name {A CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+
+  proc tree_children {inst} {
+    set children {}
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return {}
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      lappend children $load
+    }
+    return $children
+  }
+
+  # Least delay that every register below a node can take
+  proc branch_room {inst} {
+    if {[dict exists $::room [$inst getName]]} {
+      return [dict get $::room [$inst getName]]
+    }
+    if {[is_register $inst]} {
+      set room [expr {$::balance_target - [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+    } elseif {[clock_output $inst] eq "NULL"} {
+      set room 1e9
+    } else {
+      set room 1e9
+      foreach child [tree_children $inst] {
+        set room [expr {min($room, [branch_room $child])}]
+      }
+    }
+    dict set ::room [$inst getName] $room
+    return $room
+  }
+
+  proc add_branch_delay {inst used} {
+    if {[is_register $inst] || [clock_output $inst] eq "NULL"} {
+      return
+    }
+    set room [expr {[branch_room $inst] - $used}]
+    set count [expr {$room >= 1e8 ? 0 : int(floor($room / $::env(CTS_CHAIN_STEP)))}]
+    if {$count > 0} {
+      set input [clock_input $inst]
+      set net [$input getNet]
+      lassign [box_centre [$inst getBBox]] x y
+      for {set k 0} {$k < $count} {incr k} {
+        set name clkbalance_$::balance_index
+        set net [add_clock_buffer $name BUFx2_ASAP7_75t_L $net [microns $x] [microns $y]]
+        incr ::balance_index
+      }
+      $input disconnect
+      $input connect $net
+      set used [expr {$used + $count * $::env(CTS_CHAIN_STEP)}]
+    }
+    foreach child [tree_children $inst] {
+      add_branch_delay $child $used
+    }
+  }
+
+  if {[info exists ::env(CTS_BALANCE_PERCENT)] && $::env(CTS_BALANCE_PERCENT) ne ""} {
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin $register_pins {get_property [get_pins $pin] arrival_max_rise}]]
+    set balance_target [lindex $arrivals [expr {int([llength $arrivals] * $::env(CTS_BALANCE_PERCENT) / 100.0)}]]
+    puts [format "cts: registers %.1f to %.1f ps, balanced to %.1f ps" \
+      [lindex $arrivals 0] [lindex $arrivals end] $balance_target]
+    set room [dict create]
+    set balance_index 0
+    foreach head [side_head registers] {
+      add_branch_delay $head 0.0
+    }
+    puts "cts: $balance_index delay buffers in the register tree"
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin $register_pins {get_property [get_pins $pin] arrival_max_rise}]]
+    puts [format "cts: registers now %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+    balance_chains
+  }
+
+  puts "cts: balance chains of [llength [dict get $chains registers]] delay buffers ahead of the registers\
+    and [llength [dict get $chains engines]] ahead of the engines"
+}
 
 # ----------------------------------------------------------------------------
 # Delay chain trim
@@ -170,10 +592,6 @@ proc on_ungated_tree {inst} {
     set net [[$driver findITerm A] getNet]
   }
   return 1
-}
-
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set leaves {}

@@ -15,8 +15,16 @@ file mkdir $report_dir
 set_route_layers
 set_placement_padding -global -left 1 -right 1
 
+# Margins and the fanout limit of the top's placement repair, where nets met
+# the slew limit on estimates and missed it once routed (run 13).
+set design_margins {}
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+  set design_margins {-slew_margin 20 -cap_margin 20}
+}
+
 proc repair_all {} {
-  repair_design
+  repair_design {*}$::design_margins
   repair_timing -setup -skip_pin_swap -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
   lift_cells_off_engines
@@ -33,6 +41,16 @@ if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
   repair_all
   global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $report_dir/congestion.rpt
+
+  # Slew, capacitance and setup are repaired once more on the routes, which
+  # moves few cells. Hold is left as it is.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design {*}$design_margins
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+  lift_cells_off_engines
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 } elseif {![info exists ::env(ALLOW_CONGESTION)]} {
   # Repair moves and adds cells, so the routes are mended incrementally.
   global_route -congestion_iterations 30 -verbose \

@@ -93,10 +93,12 @@ for {set column 1} {$column < $column_count} {incr column} {
 # ----------------------------------------------------------------------------
 # Edge pins
 # ----------------------------------------------------------------------------
-# The clock enters at the spine's height, where its trunk starts.
+# The clock enters at the spine's height, where its trunk starts. Pin
+# shapes on M6 and M7 are 96 nm wide, because the deck refuses an even
+# multiple of the 32 nm minimum width there (M6.W.3, M7.W.3).
 set spine_middle [expr {$engine_height + $spine / 2.0}]
 place_pin -pin_name core_clk -layer M6 -location [list 0 $spine_middle] \
-  -pin_size {0.576 0.064} -force_to_die_boundary
+  -pin_size {0.576 0.096} -force_to_die_boundary
 
 # The raw reset gates every valid and ready output, the coefficient valids
 # on the south edge too, so it enters at the south end of the west edge.
@@ -142,7 +144,7 @@ for {set index 0} {$index < $engine_count} {incr index} {
       }
       set x [expr {$x + $coef_pitch}]
     }
-    place_pin -pin_name $name -layer M7 -location [list $x 0] -pin_size {0.064 0.576} -force_to_die_boundary
+    place_pin -pin_name $name -layer M7 -location [list $x 0] -pin_size {0.096 0.576} -force_to_die_boundary
     set x [expr {$x + $coef_pitch}]
   }
 }

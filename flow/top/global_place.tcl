@@ -60,7 +60,21 @@ puts "global_place: $moved coefficient port buffers moved into the spine"
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design
+# ----------------------------------------------------------------------------
+# Tie cells and design repair
+# ----------------------------------------------------------------------------
+# One tie cell drove the fixed AXI and count bits and three engine pins of
+# every engine across the die, 68 loads and 3 ns of slew (run 13). Each
+# load now gets a tie cell of its own beside it.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 2 $port
+}
+
+# Nets of 60 to 120 loads on the spine met the slew limit on placement
+# estimates and missed it by up to 340 ps once routed (run 13). Repair keeps
+# to 32 loads a net and a fifth of the slew and capacitance limits in hand.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 lift_cells_off_engines
 global_connect
 
