@@ -34,4 +34,30 @@ if {$width != 24 || abs(([$pin_box xMin] + [$pin_box xMax]) / 2000.0 - $pin_x) >
   error "eco: core_clk pin is [expr {$width / 1000.0}] um wide or moved"
 }
 
+# ----------------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------------
+# clktap_sram_3 drove both clock pins of the second count macro over 50 fF,
+# and clocked it 39 ps after the registers that write it, 5.2 ps short of
+# the macro's 50 ps input hold at FF (run 14). Every SRAM clock buffer
+# takes its SLVT twin, which has the same footprint and pins, so nothing
+# is routed again.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match clktap_sram_* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_SL]]
+  if {$twin eq "NULL"} {
+    error "eco: no SLVT twin of $master"
+  }
+  $inst swapMaster $twin
+  incr swapped
+}
+if {$swapped == 0} {
+  error "eco: no SRAM clock buffer found"
+}
+puts "eco: $swapped SRAM clock buffers on SLVT"
+
 save_stage $::env(OUTPUT_DB)
