@@ -531,17 +531,15 @@ lengths. In run 13 the builder's macro tree reached the six pins between
 299 and 416 ps at SS.
 
 The top's registers are balanced to the engines' mean register, which lies
-the engine's own mean register arrival after its clock pin (283.7 ps at SS
-in run 13, written with the engine's timing views). Chains of BUFx2 delay
-buffers between the clock port and the first buffer of each side set the
-two means level. Below the port the builder balances gated and free
-branches coarsely, and the top's registers spread from 546 to 725 ps
-at SS. Going down the register tree, each buffer and clock gate therefore
-gets as many delay buffers at its input as every register below it can
-take before the arrival that 90% of the registers meet, so a delay is
-added once for a whole branch. On a trial of run 14 that took 264
-buffers and narrowed the spread to 53 ps, before the chains set the means
-level again.
+the engine's own mean register arrival after its clock pin (289.2 ps at SS
+in run 14, written with the engine's timing views). Chains
+of BUFx2 delay buffers between the clock port and the first buffer of
+each side set the two means level. The builder's own tree below the port
+balances gated and free branches coarsely. A balance of the register tree
+with delay buffers narrowed the top's spread from 179 to 53 ps at SS on
+placement estimates, but its buffers and hold buffers crowded the west
+column north of the spine, and the global route kept one overflow after
+60 rounds (run 14), so the build leaves the builder's tree as it is.
 
 Leaf nets whose registers span more than 45 um are cut in two at the
 median of their longer side, and the second half gets a copy of the leaf

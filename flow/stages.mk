@@ -131,7 +131,10 @@ $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/cdec_engine.v: $(ENGINE_DIR)/cdec_en
 $(ENGINE_DIR)/cdec_engine.spef: $(ENGINE_DIR)/cdec_engine.odb flow/common/spef.tcl
 	$(call run_stage,$(ENGINE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
 
-$(ENGINE_DIR)/cdec_engine.gds: $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/klayout.lyt
+# The DEF is written by the final stage without a recipe of its own, and
+# make did not stream the GDS again after it (run 14), so the GDS follows
+# the final database as well.
+$(ENGINE_DIR)/cdec_engine.gds: $(ENGINE_DIR)/cdec_engine.odb $(ENGINE_DIR)/cdec_engine.def $(ENGINE_DIR)/klayout.lyt
 	$(call stream_gds,cdec_engine,$(ENGINE_DIR),$(STDCELL_GDS))
 
 # Drawn before fill, which would cover the cells.
@@ -194,19 +197,11 @@ TOP_M7_STRAPS   = 4.044 0.544 0.544 4.86
 # their tracks and M2, which the cells' pins crowd, keeps 70%.
 TOP_ROUTE_ADJUSTMENT = M2 0.3 M3-M6 0.15 M7 0.0
 
-# The west column holds the buffers of the 552 west-edge ports. With the
-# register tree balanced, its vertical layers ran out north of the spine,
-# and the AXI wires jogged onto the north engine's edge, where the engine
-# leaves no track (19 to 54 overflows, trials of run 14). The column's
-# layers keep all their tracks.
-TOP_ROUTE_FULL_REGIONS = 0 0 $(TOP_WEST_COLUMN) 276.48 {M3 M4 M5 M6}
-
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
           BLOCK_LEFS=$(ENGINE_DIR)/cdec_engine.lef BLOCK_LIBS_SLOW=$(ENGINE_DIR)/cdec_engine_slow.lib \
           TOP_WEST_COLUMN=$(TOP_WEST_COLUMN) TOP_SPINE=$(TOP_SPINE) TOP_CHANNEL=$(TOP_CHANNEL) \
           PLACE_DENSITY=$(TOP_DENSITY) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' \
-          ROUTE_FULL_REGIONS="$(TOP_ROUTE_FULL_REGIONS)"
+          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)'
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ENGINE_VIEWS) flow/top/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl)
@@ -249,10 +244,7 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # (CTS_CHAIN_STEP is a chain buffer's delay there), from the engine's own
 # mean arrival written with its views. In run 13 the builder reached the
 # engine pins between 299 and 416 ps, and the top's registers spread from
-# 488 to 730 ps around the engines' mean register at 667 ps. Below the
-# port the register tree is then balanced to the arrival that
-# TOP_BALANCE_PERCENT of the top's registers meet, with delay buffers as
-# high in the tree as each branch allows (flow/common/cts.tcl).
+# 488 to 730 ps around the engines' mean register at 667 ps.
 #
 # The chains were stitched by location before the tree, so many scan paths
 # ran from an early clock to a late one. On the run 13 floorplan the hold
@@ -264,13 +256,11 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # With the AXI pins beside the spine and the hold buffers halved, the
 # global route has no overflow (run 13), and the detailed route runs to
 # the end.
-TOP_BALANCE_PERCENT ?= 90
-
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
                 CORNERS='slow fast' HOLD_MARGIN=10 CTS_LEAF_SPAN=45 \
-                ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 CTS_BALANCE_PERCENT=$(TOP_BALANCE_PERCENT) \
+                ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 \
                 SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
-                REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
+                REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 GRT_ITERATIONS=60 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine_slow.clock flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
@@ -291,7 +281,7 @@ $(TOP_DIR)/cdec_top.spef: $(TOP_DIR)/cdec_top.odb flow/common/spef.tcl
 
 $(TOP_DIR)/klayout.lyt: BLOCK_LEF_FILES = $(ENGINE_DIR)/cdec_engine.lef
 
-$(TOP_DIR)/cdec_top.gds: $(TOP_DIR)/cdec_top.def $(TOP_DIR)/klayout.lyt $(ENGINE_DIR)/cdec_engine.gds
+$(TOP_DIR)/cdec_top.gds: $(TOP_DIR)/cdec_top.odb $(TOP_DIR)/cdec_top.def $(TOP_DIR)/klayout.lyt $(ENGINE_DIR)/cdec_engine.gds
 	$(call stream_gds,cdec_top,$(TOP_DIR),$(STDCELL_GDS) $(ENGINE_DIR)/cdec_engine.gds)
 
 # Drawn before fill, which would cover the cells.

@@ -31,6 +31,9 @@ proc repair_all {} {
   detailed_placement
 }
 
+# The top's route converged only after 27 extra rounds in a trial of run 14.
+set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
+
 if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
   # At the top, hold repair on global-route parasitics legalized and
   # rerouted after every few buffers, 15 rounds in 14 minutes for 200 of
@@ -39,7 +42,7 @@ if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
   # that the routed parasitics show are left to the routed layout.
   estimate_parasitics -placement
   repair_all
-  global_route -congestion_iterations 30 -verbose \
+  global_route -congestion_iterations $iterations -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 
   # Slew, capacitance and setup are repaired once more on the routes, which

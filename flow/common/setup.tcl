@@ -109,15 +109,6 @@ proc set_route_layers {} {
     set_global_routing_layer_adjustment $layers $adjustment
   }
 
-  # Regions whose layers keep all their tracks, each as x1 y1 x2 y2 in um
-  # and a list of layers.
-  if {[info exists ::env(ROUTE_FULL_REGIONS)]} {
-    foreach {x1 y1 x2 y2 layers} $::env(ROUTE_FULL_REGIONS) {
-      foreach layer $layers {
-        set_global_routing_region_adjustment [list $x1 $y1 $x2 $y2] -layer $layer -adjustment 0.0
-      }
-    }
-  }
 }
 
 proc save_stage {odb} {
