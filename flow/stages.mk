@@ -268,8 +268,12 @@ $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_
 $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/grt.tcl)
 
+# The top's detailed route takes most of the build, and runs alone, on 14
+# threads.
+TOP_ROUTE_THREADS ?= 14
+
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_grt.odb flow/common/route.tcl
-	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(ROUTE_THREADS))
+	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/10_route.odb flow/common/final.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)

@@ -31,7 +31,7 @@ proc repair_all {} {
   detailed_placement
 }
 
-# The top's route converged only after 27 extra rounds in a trial of run 14.
+# The top's route converged only after 35 extra rounds (run 14).
 set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
 if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
@@ -42,18 +42,14 @@ if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
   # that the routed parasitics show are left to the routed layout.
   estimate_parasitics -placement
   repair_all
+  #
+  # A second repair of slew and setup on the routes, with the routes mended
+  # incrementally, took three minutes on a trial of run 14 with an
+  # uncongested route, and on the congested build legalized every few
+  # buffers (five rounds in 15 minutes before it was stopped). The placement
+  # repair keeps margins instead.
   global_route -congestion_iterations $iterations -verbose \
     -congestion_report_file $report_dir/congestion.rpt
-
-  # Slew, capacitance and setup are repaired once more on the routes, which
-  # moves few cells. Hold is left as it is.
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design {*}$design_margins
-  repair_timing -setup -skip_pin_swap -repair_tns 100
-  lift_cells_off_engines
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 } elseif {![info exists ::env(ALLOW_CONGESTION)]} {
   # Repair moves and adds cells, so the routes are mended incrementally.
   global_route -congestion_iterations 30 -verbose \
