@@ -37,6 +37,10 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    13  engine, 127.44 um, SRAM bufs sign-off     +100.9    0         +3.4   0          0     42,262 cells, 55.8% (sign-off's count)
    13  top, scan order, pins on spine global route -1,416  -1.06e6   -35.0  0          -     28,224 cells; 1,781 + 56 hold buffers
    13  top, routed to the end         sign-off     -75.5     -841      -19.4  0          224   28,224 cells, 366.1 mW, IR 2.60%
+   14  engine, leaf split, SRAM ECO   sign-off     +81.9     0         +2.0   0          0     43,480 cells, 56.4%, PASS
+   14  top, trunk and balance (trial) global route -         -         -      1          -     197 balance buffers; dropped
+   14  top, trunk, new grid           global route -819.0    -1.4e5    -58.4  0          -     2,720 + 404 hold buffers
+   14  top, routed to the end         sign-off     -570.9    -8,838    -23.4  0          -     IR VDD pass, VSS 1.82%
    === ============================ ============ ========= ========= ====== ========== ===== ============================
 
 The last placement of each level was timed in all three modes, as listed
@@ -74,3 +78,6 @@ The records are:
 - ``13_frozen_outline_and_scan_order.rst``: both levels rebuilt with the
   engine at the frozen outline, SRAM clock buffers, the top's scan order
   by clock arrival, its route and sign-off.
+- ``14_clock_trunk_and_grid.rst``: the engine's leaf split and SRAM clock
+  buffer ECO (engine signs off), the top's engine clock trunk, balance
+  chains, grid, tie cells and repair margins, its route and sign-off.

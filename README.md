@@ -24,44 +24,46 @@ The block is **not signed off**. The RTL is frozen at commit 6e4b02a, and
 both levels are built at the outline frozen for the limits: 172.8 x
 127.44 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
 (specification, section 11). The committed stages take both levels from
-synthesis to GDS (run 13). The engine's whole `signoff` run is open only on
-its clock pin slew. The top routes with no violation and passes LVS, but
-misses setup by 75 ps and hold by 19 ps, its port register skew, the slew
-limit on its long spine nets, its share of the IR drop and a width rule on
-its M6 and M7 pins. Every check that is not met stands in
-`signoff/pending` with its figure, and the own checks in the same file
-under keys without a colon.
+synthesis to GDS (run 14). The engine **signs off**: its whole `signoff`
+run gives SIGNOFF PASS. The top routes with no violation and passes LVS,
+its clock checks and the VDD drop, but misses setup on nets that the
+router detoured through the crowded west column, hold by up to 23 ps at
+FF, the slew limit on those nets and the VSS drop. Every check that is not
+met stands in `signoff/pending` with its figure, and the own checks in the
+same file under keys without a colon.
 
 The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
-figures come from whole `signoff run` sessions of both levels on the
-layouts that the committed stages build (run 13), and the own checks ran
-on the same layouts. Power and IR drop rest on the SRAM macros' typical
-view and are estimates.
+figures come from `signoff run` sessions of both levels on the layouts
+that the committed stages build (run 14), and the own checks ran on the
+same layouts. Power and IR drop rest on the SRAM macros' typical view and
+are estimates.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
 | Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
-| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                  | 13                  |
-| Engine setup and hold, all modes       | no violation          | setup +100.9 ps (SS), hold +3.4 ps (FF)    | 13                  |
-| Top setup and hold, all modes          | no violation          | not met: setup -75.5 ps (51 endpoints), output -49.1 ps (16), hold -19.4 ps (89) | 13 |
-| Flat timing, both levels               | no violation          | not met: setup -75.5 ps (SS), hold -19.4 ps (FF), 3,226 drivers without parasitics | 13                  |
-| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; engine DRC and LVS pass; top LVS passes, DRC fails on 224 pin shapes of 0.064 um on M6 and M7 | 13 |
-| Engine utilization (plan's count)      | 56% at the freeze     | 55.4% in 172.8 x 127.44 um                 | 13                  |
+| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14                  |
+| Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
+| Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
+| Top setup and hold, all modes          | no violation          | not met: setup -570.9 ps (241 endpoints), output -45.2 ps (8), hold -23.4 ps at FF (839) | 14 |
+| Flat timing, both levels               | no violation          | FLAT_TIMING                                | 14                  |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; engine DRC and LVS pass; top LVS passes, DRC TOP_DRC | 14 |
+| Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
-| Engine clock insertion, SS             | about 250 ps (plan)   | 231.3 to 330.1 ps, mean 288.4 ps           | 13                  |
-| Engine port register spread, SS        | 30 ps of the mean     | 38.2 ps (own check); sign-off's port skew passes | 13            |
-| Top registers against engine registers | 30 ps                 | 179.4 ps at SS (own check); sign-off's port skew 139.7 ps against 62.5 | 13 |
-| Clock pin slew, TT                     | 60 ps                 | 72.9 ps engine (60 pins), 62.3 ps top (5 pins) | 13              |
-| SLVT share                             | at most 25%           | 5.6% (engine), 6.1% (top)                  | 13                  |
-| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; 2.60% top (not met)         | 13                  |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 13 |
+| Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
+| Engine port register spread, SS        | 30 ps of the mean     | 38.1 ps (own check); sign-off's port skew passes (38.1 ps) | 14        |
+| Top registers against engine registers | 30 ps                 | 111.6 ps at FF, 95.3 ps at SS (own check; run 13: 179.4); sign-off's port skew passes (61.9 ps against 62.5) | 14 |
+| Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 44.8 ps top                | 14                  |
+| SLVT share                             | at most 25%           | 5.5% (engine), 6.6% (top)                                 | 14                  |
+| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.21%, VSS 1.82% (not met) | 14           |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
-| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists   | 13                  |
-| Engine cells                           | 24,000 planned        | 33,971 at synthesis, 42,262 routed (about 8,000 hold buffers) | 03, 13 |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 28,224 routed         | 01, 13              |
-| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top passes         | 13                  |
+| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14                  |
+| Engine cells                           | 24,000 planned        | 33,971 at synthesis, 43,480 routed (about 9,000 hold buffers) | 03, 14 |
+| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 29,459 routed         | 01, 14              |
+| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14                 |
+| Power, workload                        | report                | 60.3 mW engine, 366.2 mW block (estimates)  | 14                 |
 
 ## Tools
 
