@@ -227,6 +227,35 @@ branches, mutants 86.7% (control 80%), power 366.2 mW on the workload
 on VDD and 1.82% on VSS, as the own analysis of the grid predicted
 (1.22% and 1.83%).
 
+Flat timing
+===========
+
+``scripts/flat_timing.py --source signoff --jobs 4`` (both levels' final
+netlists and sign-off SPEFs in one session, each mode and corner) now
+counts only unannotated drivers that have loads. Its first run after that
+change failed in all nine sessions, because a bus port (``test_scan_in[27]``)
+was looked up only with escaped brackets, and its second on a port given
+to ``get_nets -of_objects``; the third ran:
+
+.. table:: Flat timing across both levels (ps)
+
+   ====== ====== ========= ========== ========= ==========
+   Mode   Corner setup WNS setup viol hold WNS  hold viol
+   ====== ====== ========= ========== ========= ==========
+   func   SS     -570.9    262        -47.0     2,249
+   func   TT     -20.2     3          -41.7     2,642
+   func   FF     +85.4     0          -44.9     3,071
+   bist   SS     -570.9    262        -47.0     2,249
+   shift  SS     +1,638.9  0          -47.0     2,249
+   shift  FF     +1,960.4  0          -44.9     3,071
+   ====== ====== ========= ========== ========= ==========
+
+No loaded driver lacks parasitics; 3,220 drivers without loads (the clock
+trees' dummy loads and the spare scan inputs) are set apart. The worst
+hold path runs from an engine's ``u_dequant.coef_data`` register into the
+top's coefficient FIFO, which the top's own sign-off on the engine views
+reads as -9.1 ps at SS.
+
 Own checks
 ==========
 
@@ -256,6 +285,19 @@ two level on placement estimates.
 
 Not run or left open
 ====================
+
+- The top's ``drc`` run was stopped after 88 windows, about 40 minutes
+  in, to land the session, so DRC is not judged on this layout. The pin
+  shapes that failed M6.W.3 and M7.W.3 in run 13 are now 96 nm wide.
+- The top was placed and routed on the engine views from before the
+  engine's SRAM clock buffer ECO, which changed no arc of the views by
+  more than 0.02 ps; the top was not built again on the new views.
+- The balance chains end one buffer apart when the two means differ by
+  about one chain step (the top's build: ten and six buffers, 9.3 ps
+  apart), since each round adds a whole buffer to the earlier side.
+- The top's setup and slew misses on the detoured fetch arbiter nets and
+  its hold misses into the coefficient FIFOs are not repaired on the
+  routed layout.
 
 - The make rule of the engine's GDS did not stream the GDS again after a
   new final database, since the DEF has no recipe of its own; the first

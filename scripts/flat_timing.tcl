@@ -140,15 +140,27 @@ foreach line $listed {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set pattern [string map {[ \\[ ] \\]} $name]
-  set pin [get_pins -quiet $pattern]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $pattern]
+  # Bus ports match as written, flat instance names with brackets only
+  # with the brackets escaped.
+  set pin {}
+  set net {}
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    if {![llength $pin]} {
+      set pin [get_pins -quiet $pattern]
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+      }
+    }
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $pattern]
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet $pattern]
+      }
+    }
   }
   if {[llength $pin] != 1} {
     error "flat: unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
   set loads 0
   if {[llength $net]} {
     set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] \

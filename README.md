@@ -28,7 +28,8 @@ synthesis to GDS (run 14). The engine **signs off**: its whole `signoff`
 run gives SIGNOFF PASS. The top routes with no violation and passes LVS,
 its clock checks and the VDD drop, but misses setup on nets that the
 router detoured through the crowded west column, hold by up to 23 ps at
-FF, the slew limit on those nets and the VSS drop. Every check that is not
+FF, the slew limit on those nets and the VSS drop, and its DRC run was
+not finished on this layout. Every check that is not
 met stands in `signoff/pending` with its figure, and the own checks in the
 same file under keys without a colon.
 
@@ -47,8 +48,8 @@ are estimates.
 | Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
 | Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
 | Top setup and hold, all modes          | no violation          | not met: setup -570.9 ps (241 endpoints), output -45.2 ps (8), hold -23.4 ps at FF (839) | 14 |
-| Flat timing, both levels               | no violation          | FLAT_TIMING                                | 14                  |
-| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; engine DRC and LVS pass; top LVS passes, DRC TOP_DRC | 14 |
+| Flat timing, both levels               | no violation          | not met: setup -570.9 ps (SS, 262), hold -47.0 ps (SS, 2,249) and -44.9 ps (FF, 3,071); no loaded driver without parasitics | 14                  |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; engine DRC and LVS pass; top LVS passes, DRC not judged on this layout (its run was stopped unfinished) | 14 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
@@ -105,4 +106,5 @@ Every command runs from the project's root. The tests are run with
 Continuous integration runs `.ci/run`, which calls `make test` (with
 coverage), `make mutants`, the CI flow with the floorplan check, and the
 early sign-off of both levels. A dry run from a clean clone with an empty
-HOME took 16 min 17 s at commit 76c2d66.
+HOME took 16 min 17 s at commit 76c2d66 on an idle machine, and 46 min
+13 s at commit f5b8503 at low priority beside a 14-thread detailed route.
