@@ -43,6 +43,10 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    14  top, routed to the end         sign-off     -570.9   -8,838   -23.4 0        -   IR VDD pass, VSS 1.82%
    15  top, bump feed on crossings    sign-off     -570.9   -8,838   -23.4 0        0   run 14 layout; IR 1.01%, 1.30%
    15  top, ECO on routed parasitics  ECO repair   +10.2    0        +5.0  -        -   1,274 cells added; route stopped
+   16  top, pins at the spine's mouth global route -        -        -     9        -   one track a pin; 119 rounds, 529 mm
+   16  top, M2-M4 clock estimate      global route -        -        -     1        -   4,279 hold buffers; 60 rounds
+   16  top, slot gates up two         global route -392.8   -56,806  -32.9 0        -   2,671 + 356 hold buffers; 18 rounds
+   16  top, and repair on the route   global route -367.7   -1,605   -33.8 0        -   333 buffers, 490 endpoints repaired
    === ============================== ============ ======== ======== ===== ======== === ========================================
 
 The last placement of each level was timed in all three modes, as listed

@@ -362,6 +362,7 @@ if {[llength $engine_clock_pins]} {
   }
 
   set_propagated_clock [all_clocks]
+
   balance_chains
 
   puts "cts: balance chains of [llength [dict get $chains registers]] delay buffers ahead of the registers\
@@ -749,6 +750,9 @@ if {[info exists ::env(SCAN_REORDER_FILE)]} {
 # The constraints are read again with the tree built, so that the port
 # budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
+if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
+  estimate_parasitics -placement
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -760,6 +764,98 @@ estimate_parasitics -placement
 # where hold inside a block reads a few ps worse than alone.
 set_placement_padding -global -left 1 -right 1
 repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Early clock gates
+# ----------------------------------------------------------------------------
+# The input ports are timed from the register nearest the mean clock
+# arrival (the constraints' reference), and a register clocked after it
+# needs as much hold delay on its input. The AXI read data registers sit
+# below two clock gates whose own trees clocked them 58 ps after the
+# reference at FF in run 14, and the hold repair put 1,293 buffers on
+# axi_rdata beside the ports, in the west column beside the north engine,
+# whose crowding made the router detour the fetch arbiter's nets. Each gate
+# named by CTS_EARLY_GATES is moved up the tree by CTS_EARLY_GATE_LIFTS
+# drivers: its clock pin joins the input net of the buffer that drove it.
+# The placement estimate reads these registers only about 25 ps after the
+# reference at FF (early arrival), less than one driver's delay, so the
+# number of drivers is set rather than measured (run 16: two).
+if {[info exists ::env(CTS_EARLY_GATES)]} {
+  proc gated_registers {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend pins "[$inst getName]/CLK"
+        } elseif {[is_repeater $inst]} {
+          # The builder's dummy loads drive no net.
+          set out_net [[$inst findITerm Y] getNet]
+          if {$out_net ne "NULL"} {
+            lappend nets $out_net
+          }
+        }
+      }
+    }
+    return $pins
+  }
+  proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc early_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_min_rise]
+  }
+  proc mean_early_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [early_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+  set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $::env(CTS_EARLY_GATES)]
+  if {![llength $gates]} {
+    error "cts: no clock gate matches CTS_EARLY_GATES $::env(CTS_EARLY_GATES)"
+  }
+  set lifts 0
+  foreach name $gates {
+    set gate [$block findInst $name]
+    set pins [gated_registers $gate]
+    while {1} {
+      estimate_parasitics -placement
+      set reference [lindex [at_mean_arrival core_clk] end]
+      set late [expr {[mean_early_arrival $pins] - [early_arrival [get_full_name $reference]]}]
+      set clock_iterm [$gate findITerm CLK]
+      set driver [net_driver_inst [$clock_iterm getNet]]
+      if {$driver eq "" || ![is_repeater $driver] || [string match clk*_root [$driver getName]]} {
+        break
+      }
+      set step [expr {[early_arrival $name/CLK] - [early_arrival [$driver getName]/A]}]
+      puts [format "cts: gate %s, registers %.1f ps, reference %.1f ps, driver %s, step %.1f ps" $name \
+        [mean_early_arrival $pins] [early_arrival [get_full_name $reference]] [$driver getName] $step]
+      if {$lifts >= $::env(CTS_EARLY_GATE_LIFTS) * ([lsearch -exact $gates $name] + 1)} {
+        break
+      }
+      set up_net [[$driver findITerm A] getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $up_net
+      incr lifts
+    }
+    puts [format "cts: gate %s, %d registers %.1f ps after %s at FF" $name [llength $pins] $late [get_full_name $reference]]
+  }
+  puts "cts: [llength $gates] early clock gates moved up by $lifts drivers in all"
+}
+
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40

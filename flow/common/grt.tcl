@@ -43,13 +43,33 @@ if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
   estimate_parasitics -placement
   repair_all
   #
-  # A second repair of slew and setup on the routes, with the routes mended
-  # incrementally, took three minutes on a trial of run 14 with an
-  # uncongested route, and on the congested build legalized every few
-  # buffers (five rounds in 15 minutes before it was stopped). The placement
-  # repair keeps margins instead.
-  global_route -congestion_iterations $iterations -verbose \
+  # GRT_ALLOW_OVERFLOW lets the route end with the overflow that its rounds
+  # leave, for the detailed router to resolve, instead of stopping.
+  set overflow_args {}
+  if {[info exists ::env(GRT_ALLOW_OVERFLOW)]} {
+    set overflow_args -allow_congestion
+  }
+  global_route -congestion_iterations $iterations -verbose {*}$overflow_args \
     -congestion_report_file $report_dir/congestion.rpt
+  #
+  # GRT_SETUP_REPAIR repairs slew, capacitance and setup once more on the
+  # global route's parasitics, where nets that the router led round a
+  # crowded region show their length, and the routes are mended
+  # incrementally. On run 14's crowded route this legalized every few
+  # buffers, and the incremental route stopped at its congestion (GRT-0232);
+  # with the west column relieved it took about two minutes (run 16). Hold
+  # is left to the placement repair: on the routes it legalized and
+  # rerouted after every few buffers.
+  if {[info exists ::env(GRT_SETUP_REPAIR)]} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    global_route -start_incremental
+    repair_design {*}$::design_margins
+    repair_timing -setup -skip_pin_swap -repair_tns 100
+    lift_cells_off_engines
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+  }
 } elseif {![info exists ::env(ALLOW_CONGESTION)]} {
   # Repair moves and adds cells, so the routes are mended incrementally.
   global_route -congestion_iterations 30 -verbose \

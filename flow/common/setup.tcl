@@ -69,19 +69,35 @@ proc apply_dont_use {} {
 # ----------------------------------------------------------------------------
 # Stage helpers
 # ----------------------------------------------------------------------------
-# The clock is routed on M5, which has 19 mohm/um against the platform's
-# 51 mohm/um clock estimate.
+# The engine's clock is estimated on M5, which has 19 mohm/um against the
+# platform's 51 mohm/um clock estimate. CLOCK_WIRE_RC gives a level its own
+# clock wire resistance (kohm/um) and capacitance (fF/um) instead.
 proc set_parasitic_estimates {} {
   source $::platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  if {[info exists ::env(CLOCK_WIRE_RC)]} {
+    lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  } else {
+    set_wire_rc -clock -layer M5
+  }
 }
 
 # Once the tree is built, the constraints count the port budgets from the
 # registers' mean clock arrival.
+#
+# The constraints time the ports from the register that lies nearest the
+# mean clock arrival, which they pick when they are read. Sign-off reads
+# the parasitics first. SDC_AFTER_PARASITICS estimates them first here too:
+# picked without wires, the top's reference register lay about 90 ps before
+# the mean at SS once the wires were counted.
 proc load_stage {odb} {
   read_db $odb
   if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
+  }
+  if {[info exists ::env(SDC_AFTER_PARASITICS)] && [info exists ::clock_tree_built]} {
+    set_parasitic_estimates
+    estimate_parasitics -placement
   }
   read_sdc $::env(SDC_FILE)
   if {[info exists ::clock_tree_built]} {
