@@ -495,15 +495,11 @@ on the 0.141 mm2 die).
 ``core_clk`` enters the top on the west edge at the middle of the spine's
 height, on M6, and runs as a trunk along the spine. It reaches every engine
 at its clock pin, which stands at the middle of the engine's spine edge
-(86.41 um from its west edge, M5) in both rows. The engine's clock wires
-are estimated on M5 from placement on, because the platform's default clock
-estimate (51 mohm/um) is more than twice M5's. The top's clock nets route
-on M2 to M4, so the top estimates them with those layers' resistance and
-capacitance weighted by their routed lengths in run 14 (35.1 mohm/um, 0.177
-fF/um): on M5 the estimate put the top's registers 30 to 77 ps early at FF,
-and the hold that repair met failed by 23 ps once routed (run 16). Clock
-gates are ICGx1 cells behind ``cdec_clock_gate``, with ``test_scan_en`` as
-their test enable, so every flop shifts.
+(86.41 um from its west edge, M5) in both rows. Clock wires are estimated
+on M5 from placement on, because the platform's default clock estimate
+(51 mohm/um) is more than twice M5's. Clock gates are ICGx1 cells behind
+``cdec_clock_gate``, with ``test_scan_en`` as their test enable, so every
+flop shifts.
 
 Both trees are built by ``flow/common/cts.tcl`` from LVT buffers (BUFx4,
 BUFx8 and BUFx12f, BUFx12f at the root) with sink clustering, in clusters
@@ -549,16 +545,6 @@ placement estimates, but its buffers and hold buffers crowded the west
 column north of the spine, and the global route kept one overflow after
 60 rounds (run 14), so the build leaves the builder's tree as it is.
 
-The AXI read data registers of the fetch arbiter sit below two clock
-gates whose own trees clocked them 58 ps after the constraints' reference
-register at FF in run 14. Every ``axi_rdata`` bit then took five to seven
-hold buffers beside its port, 1,293 in the west column beside the north
-engine, whose crowding made the router lead the fetch arbiter's nets round
-the die's north edge. The top's clock stage moves the two gates up the
-tree by two drivers, which took the column's hold buffers to 960 and the
-global route from 35 rounds and -819 ps of setup to 18 rounds and -393 ps
-(run 16).
-
 Leaf nets whose registers span more than 45 um are cut in two at the
 median of their longer side, and the second half gets a copy of the leaf
 buffer fed from the same net, so every register keeps its number of
@@ -570,9 +556,21 @@ to 80 um and 73 ps of clock slew at TT against 60 (run 13).
 Setup and hold are repaired after the tree at SS and FF together, with the
 constraints read again so that the port budgets count from the registers'
 mean arrival, and with 10 ps of hold margin for flat timing across the
-levels. At the top the wires are estimated before the constraints are
-read, so that they pick their reference register as sign-off does, and
-slew and setup are repaired once more on the global route.
+levels.
+
+Two causes of the top's misses are known and not yet built in (run 16).
+The top's clock nets route on M2 to M4, and on M5 the estimate put the
+top's registers 30 to 77 ps early at FF, so hold that the repair met
+failed by 23 ps once routed. The AXI read data registers sit below two
+clock gates of the fetch arbiter whose trees clocked them 58 ps after the
+constraints' reference register at FF, so every ``axi_rdata`` bit took
+five to seven hold buffers beside its port, 1,293 in the west column
+beside the north engine, and that crowding made the router lead the fetch
+arbiter's nets round the die's north edge. Moving the two gates up the
+tree by two drivers, with the clock estimate on M2 to M4 and a repair of
+slew and setup on the global route, took the global route from 35 rounds
+and -819.0 ps of setup to 18 rounds and -367.7 ps; that build's detailed
+route had not ended (``TOP_RUN16`` in ``flow/stages.mk``).
 
 8. Modes, reset and test
 ========================

@@ -257,35 +257,45 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # global route has no overflow (run 13), and the detailed route runs to
 # the end.
 #
-# The top's clock nets were routed on M2 to M4 (8.6, 6.5 and 7.1 mm in run
-# 14, 1.2 mm above), not on the M5 that the estimate assumed, so the routed
-# clock reached the top's registers 30 to 77 ps later at FF than estimated,
-# later the deeper the register, and hold that the repair met by 10 ps
-# failed by 23 ps. CLOCK_WIRE_RC is the platform's M2 to M4 resistance and
-# capacitance weighted by those lengths; on run 14's tree it put the
-# estimated arrivals within 4 to 19 ps of the routed ones.
-TOP_CLOCK_WIRE_RC = 3.51e-02 1.77e-01
+# TOP_RUN16 = 1 builds the top with the clock stage and global route of run
+# 16, which are not part of the build yet: their global route met the
+# crowding of the west column (18 rounds, setup -367.7 ps on the route's
+# parasitics, against 35 rounds and -819.0 ps), but their detailed route
+# stood at 2 violations after 18 passes and had not ended when it was
+# stopped. The settings are:
 #
-# The hold repair put about 1,300 buffers on axi_rdata beside the AXI ports,
-# because the read data registers below the fetch arbiter's two slot clock
-# gates were clocked well after the constraints' reference register; they
-# crowded the west column beside the north engine, and the router led the
-# fetch arbiter's nets round the die's north edge (run 14). The two gates
-# are moved up the tree by two drivers (flow/common/cts.tcl), which took the
-# clock stage's hold buffers in the column from 1,433 to 960 and the global
-# route from 35 rounds and -819 ps of setup to 18 rounds and -393 ps (run
-# 16). The constraints pick their reference register with the wires
-# estimated, as sign-off does with its parasitics (SDC_AFTER_PARASITICS).
-# The global route stage then repairs slew and setup once more on the
-# route (GRT_SETUP_REPAIR), and keeps going with any overflow that its
-# rounds leave (GRT_ALLOW_OVERFLOW).
+# - CLOCK_WIRE_RC: the top's clock nets were routed on M2 to M4 (8.6, 6.5
+#   and 7.1 mm in run 14, 1.2 mm above), not on the M5 that the estimate
+#   assumes, so the routed clock reached the top's registers 30 to 77 ps
+#   later at FF than estimated, and hold that the repair met by 10 ps failed
+#   by 23 ps. The platform's M2 to M4 resistance and capacitance weighted
+#   by those lengths put the estimated arrivals within 4 to 19 ps of the
+#   routed ones.
+# - CTS_EARLY_GATES, CTS_EARLY_GATE_LIFTS: the hold repair put about 1,300
+#   buffers on axi_rdata beside the AXI ports, because the read data
+#   registers below the fetch arbiter's two slot clock gates were clocked
+#   58 ps after the constraints' reference register at FF; they crowded
+#   the west column beside the north engine, and the router led the fetch
+#   arbiter's nets round the die's north edge (run 14). The two gates move
+#   up the tree by two drivers (flow/common/cts.tcl), which took the clock
+#   stage's hold buffers in the column from 1,433 to 960.
+# - SDC_AFTER_PARASITICS: the constraints pick their reference register
+#   with the wires estimated, as sign-off does with its parasitics.
+# - GRT_SETUP_REPAIR, GRT_ALLOW_OVERFLOW: slew and setup are repaired once
+#   more on the global route, and the route keeps going with any overflow
+#   that its rounds leave.
+TOP_RUN16         ?= 0
+TOP_CLOCK_WIRE_RC  = 3.51e-02 1.77e-01
+TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1 \
+                     CTS_EARLY_GATES='u_fetch_arbiter.g_slot*.u_gate.u_icg' CTS_EARLY_GATE_LIFTS=2 \
+                     GRT_SETUP_REPAIR=1 GRT_ALLOW_OVERFLOW=1
 
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
-                CORNERS='slow fast' HOLD_MARGIN=10 CTS_LEAF_SPAN=45 CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' \
-                SDC_AFTER_PARASITICS=1 CTS_EARLY_GATES='u_fetch_arbiter.g_slot*.u_gate.u_icg' CTS_EARLY_GATE_LIFTS=2 \
+                CORNERS='slow fast' HOLD_MARGIN=10 CTS_LEAF_SPAN=45 \
                 ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 \
                 SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
-                REPAIR_ON_PLACEMENT=1 GRT_ALLOW_OVERFLOW=1 GRT_SETUP_REPAIR=1 MAX_FANOUT=32 GRT_ITERATIONS=60 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route
+                REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 GRT_ITERATIONS=60 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route \
+                $(if $(filter 1,$(TOP_RUN16)),$(TOP_RUN16_ENV))
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine_slow.clock flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)

@@ -12,8 +12,9 @@ round the die's north edge from the west column beside the north engine,
 and hold by 23 ps at FF into the coefficient FIFOs. This run looks for the
 causes on run 14's databases and tries changes to the pins, the placement,
 the clock wire estimate and the global route, each judged at placement or
-global route. The engine and the build's top are run 14's; no layout of
-this run was routed in detail, and no sign-off ran.
+global route. The engine and the build's top are run 14's. One layout of
+this run was routed in detail, and its route had not ended when the
+session's time ran out; no sign-off ran.
 
 Detours
 =======
@@ -195,14 +196,52 @@ and hold -33.8 ps. The worst paths left are an ``axi_rdata`` bit whose
 port buffer drives a hold buffer over 615 ps of wire, and engine 0's
 coefficient outputs ``coef_data[31]`` and ``[33]``.
 
-ROUTE_RESULTS
+Detailed route
+==============
+
+The layout with both slot gates two drivers up, the M2-M4 clock estimate
+and the repair on the route (``make TOP_RUN16=1``, stages as committed)
+was routed in detail on 14 threads. Its passes went as run 14's first
+route did until the last few violations:
+
+.. table:: Detailed route violations after each pass
+
+   ====================== ==================================================
+   Route                  Violations after passes 0, 1, 2, ...
+   ====================== ==================================================
+   run 14                 18,261  4,787  4,412  705  248  180  96  31  31
+                          2  2  1  1  0
+   run 16                 ROUTE_PASSES
+   ====================== ==================================================
+
+``runs/cdec_top_run16_global_route.png`` shows this layout after its
+global route (drawn by ``flow/common/layout_picture.py``): the west
+column beside the north engine holds cells up to about 180 um, as in run
+14, but fewer of them.
+
+ROUTE_END
 
 
 Not run or left open
 ====================
 
-- No layout of this run was routed in detail or signed off; the build's
-  top stays run 14's, and the flow's settings for the top are run 14's.
+- The run 16 layout's detailed route did not end; no timing, DRC, LVS,
+  IR drop or sign-off was read on it, and the own checks (flat timing,
+  scan shift, gate-level BIST, four-state, targets) did not run on it. The
+  build's top stays run 14's, and ``TOP_RUN16`` is off by default.
+- The slot gates move by a set number of drivers: a rule that measures
+  their lateness on the placement estimate did not move them, since the
+  estimate reads them about 25 ps late at FF where the routed layout reads
+  58 ps. With two drivers they are clocked about 175 ps before the
+  reference at SS, so the input paths into them lose that much of their
+  setup budget; 792 hold buffers on ``axi_rdata`` remain in the column.
+- The worst paths on the route after the repair are an ``axi_rdata`` bit
+  whose port buffer drives 615 ps of wire to its hold buffer, and engine
+  0's coefficient outputs, whose M7 wires jog over the engine.
+- The detailed route of the ECO'd run 14 layout (run 15) was run again
+  with a report after every pass; its first pass gave 32,286 violations
+  as before, no per-pass report was written, and it was stopped for the
+  route above.
 - Placement of the top from its floorplan did not repeat run 14's to the
   digit (detailed placement HPWL 301,287 um against 301,320 um with the
   same stages and four threads).

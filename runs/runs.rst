@@ -90,3 +90,8 @@ The records are:
 - ``15_bump_feed_and_top_eco.rst``: the top's DRC of run 14, its bump feed
   on strap crossings (IR passes), the ECO on its routed parasitics whose
   detailed route did not converge, and its sign-off again.
+- ``16_west_column_hold_and_congestion.rst``: why the top's route
+  detours (hold buffers on ``axi_rdata`` in the west column) and why its
+  hold misses (the clock wire estimate), the pin, placement and global
+  route trials, and a build with the slot gates moved up the tree whose
+  detailed route had not ended.
