@@ -570,7 +570,8 @@ arbiter's nets round the die's north edge. Moving the two gates up the
 tree by two drivers, with the clock estimate on M2 to M4 and a repair of
 slew and setup on the global route, took the global route from 35 rounds
 and -819.0 ps of setup to 18 rounds and -367.7 ps; that build's detailed
-route had not ended (``TOP_RUN16`` in ``flow/stages.mk``).
+route held two violations for 17 passes and was stopped (``TOP_RUN16`` in
+``flow/stages.mk``).
 
 8. Modes, reset and test
 ========================

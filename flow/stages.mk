@@ -261,8 +261,8 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # 16, which are not part of the build yet: their global route met the
 # crowding of the west column (18 rounds, setup -367.7 ps on the route's
 # parasitics, against 35 rounds and -819.0 ps), but their detailed route
-# stood at 2 violations after 18 passes and had not ended when it was
-# stopped. The settings are:
+# held 2 violations from its twelfth pass to its 28th and was stopped. The
+# settings are:
 #
 # - CLOCK_WIRE_RC: the top's clock nets were routed on M2 to M4 (8.6, 6.5
 #   and 7.1 mm in run 14, 1.2 mm above), not on the M5 that the estimate

@@ -13,8 +13,8 @@ and hold by 23 ps at FF into the coefficient FIFOs. This run looks for the
 causes on run 14's databases and tries changes to the pins, the placement,
 the clock wire estimate and the global route, each judged at placement or
 global route. The engine and the build's top are run 14's. One layout of
-this run was routed in detail, and its route had not ended when the
-session's time ran out; no sign-off ran.
+this run was routed in detail; its route held two violations for 17
+passes and was stopped, and no sign-off ran.
 
 Detours
 =======
@@ -126,14 +126,15 @@ quickest view of where the route is short of tracks:
         middle
    ==== =================================================== ======== ================================
 
-With the repairs of the global route stage in place, run 14's placement
-left 25 overflowing gcells (over the north engine's corner) and E 100
-(over the south engine's corner). D and E then went through the whole
-stage: neither cleared its overflow in 119 rounds (D: 9 gcells, 529 mm of
-wire against run 14's 484 mm). A blockage that caps the column's density
-made the junction worse. Moving pins towards the mouth moves the crowding
-from one side of the spine's mouth to the other, because the cells that
-the pins pull follow them.
+Plans C and E ran their clock stage with the M2-M4 clock estimate below,
+the others with M5's. With the repairs of the global route stage in place,
+run 14's placement left 25 overflowing gcells (over the north engine's
+corner) and E 100 (over the south engine's corner). D and E then went
+through the whole stage: neither cleared its overflow in 119 rounds (D: 9
+gcells, 529 mm of wire against run 14's 484 mm). A blockage that caps the
+column's density made the junction worse. Moving pins towards the mouth
+moves the crowding from one side of the spine's mouth to the other, because
+the cells that the pins pull follow them.
 
 Global route options
 ====================
@@ -211,7 +212,9 @@ route did until the last few violations:
    ====================== ==================================================
    run 14                 18,261  4,787  4,412  705  248  180  96  31  31
                           2  2  1  1  0
-   run 16                 ROUTE_PASSES
+   run 16                 18,628  5,209  4,408  686  327  131  51  26  26
+                          3  3  2, and 2 after each of the next 16 passes
+                          (stopped)
    ====================== ==================================================
 
 ``runs/cdec_top_run16_global_route.png`` shows this layout after its
@@ -219,7 +222,9 @@ global route (drawn by ``flow/common/layout_picture.py``): the west
 column beside the north engine holds cells up to about 180 um, as in run
 14, but fewer of them.
 
-ROUTE_END
+The route held 2 violations from its twelfth pass to its 28th, and was
+stopped after 2 h 10 min, before it wrote its database or its violation
+report, so where the two lay was not read.
 
 
 Not run or left open

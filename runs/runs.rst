@@ -47,6 +47,7 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    16  top, M2-M4 clock estimate      global route -        -        -     1        -   4,279 hold buffers; 60 rounds
    16  top, slot gates up two         global route -392.8   -56,806  -32.9 0        -   2,671 + 356 hold buffers; 18 rounds
    16  top, and repair on the route   global route -367.7   -1,605   -33.8 0        -   333 buffers, 490 endpoints repaired
+   16  top, routed (stopped)          detail route -        -        -     -        2   2 violations from pass 11 to 27
    === ============================== ============ ======== ======== ===== ======== === ========================================
 
 The last placement of each level was timed in all three modes, as listed

@@ -21,27 +21,27 @@ that cover them are in `doc/design_review.rst`, and the run records in
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 6e4b02a, and
-both levels are built at the outline frozen for the limits: 172.8 x
-127.44 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
+both levels are built at the outline frozen for the limits: 172.8 x 127.44
+um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
 (specification, section 11). The committed stages take both levels from
 synthesis to GDS (run 14). The engine **signs off**: its whole `signoff`
 run gives SIGNOFF PASS. The top routes with no violation and passes LVS,
 DRC, its clock checks and the IR drop on both rails (bump feed of run 15),
 but misses setup on nets that the router detoured through the crowded west
-column, hold by up to 23 ps at FF, and the slew limit on those nets. An
-ECO stage that repairs the routed top on its extracted parasitics met
-setup and hold on its estimates, but the detailed route of the repaired
-layout did not converge, so it is not part of the build (run 15). The
-detours come from about 1,300 hold buffers on `axi_rdata` beside the AXI
-ports, which the fetch arbiter's late-clocked read data registers call
-for, and the hold misses from a clock wire estimate on M5 where the top's
-clock routes on M2 to M4 (run 16). A build that moves those registers'
-clock gates up the tree, estimates the clock on M2 to M4 and repairs once
-more on the global route (`make TOP_RUN16=1`) took the global route from
--819.0 to -367.7 ps of setup, but its detailed route had not ended, so it
-is not part of the build yet. Every check that is not met stands in
-`signoff/pending` with its figure, and the own checks in the same file
-under keys without a colon.
+column, hold by up to 23 ps at FF, and the slew limit on those nets. An ECO
+stage that repairs the routed top on its extracted parasitics met setup and
+hold on its estimates, but the detailed route of the repaired layout did
+not converge, so it is not part of the build (run 15). The detours come
+from about 1,300 hold buffers on `axi_rdata` beside the AXI ports, which
+the fetch arbiter's late-clocked read data registers call for, and the hold
+misses from a clock wire estimate on M5 where the top's clock routes on M2
+to M4 (run 16). A build that moves those registers' clock gates up the
+tree, estimates the clock on M2 to M4 and repairs once more on the global
+route (`make TOP_RUN16=1`) took the global route from -819.0 to -367.7 ps
+of setup, but its detailed route held two violations for 17 passes and was
+stopped, so it is not part of the build yet. Every check that is not met
+stands in `signoff/pending` with its figure, and the own checks in the same
+file under keys without a colon.
 
 The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
@@ -113,7 +113,7 @@ Every command runs from the project's root. The tests are run with
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
 | `make top-eco`         | the top's ECO on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
-| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair (not part of the build: its detailed route had not ended) |
+| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair (not part of the build: its detailed route held two violations and was stopped) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
 
