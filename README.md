@@ -122,4 +122,5 @@ coverage), `make mutants`, the CI flow with the floorplan check, and the
 early sign-off of both levels. A dry run from a clean clone with an empty
 HOME took 16 min 17 s at commit 76c2d66 on an idle machine, 46 min 13 s
 at commit f5b8503 at low priority beside a 14-thread detailed route, and
-14 min 22 s at commit c4b2f2a at low priority beside a 10-thread one.
+14 min 22 s at commit c4b2f2a at low priority beside a 10-thread one, and
+17 min 59 s at commit c4e4c6c at low priority beside a 14-thread one.
