@@ -261,8 +261,9 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # 16, which are not part of the build yet: their global route met the
 # crowding of the west column (18 rounds, setup -367.7 ps on the route's
 # parasitics, against 35 rounds and -819.0 ps), but their detailed route
-# held 2 violations from its twelfth pass to its 28th and was stopped. The
-# settings are:
+# held 2 violations from its twelfth pass to its 28th and was stopped; run
+# 17 ended it after twelve passes with the two violations left (a short on
+# M2 and an M3 spacing miss to a power via). The settings are:
 #
 # - CLOCK_WIRE_RC: the top's clock nets were routed on M2 to M4 (8.6, 6.5
 #   and 7.1 mm in run 14, 1.2 mm above), not on the M5 that the estimate
@@ -316,13 +317,24 @@ $(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_grt.odb flow/common/route.tcl
 # and hold on run 14's layout, but its detailed route stood at 1,912
 # violations after ten passes and was stopped (run 15). 'make top-eco'
 # runs it.
-TOP_ECO_ENV = $(TOP_ROUTE_ENV) REPORT_DIR=$(TOP_DIR)/reports-eco
+TOP_ECO_ENV = $(TOP_ROUTE_ENV) REPORT_DIR=$(TOP_DIR)/reports-eco \
+              $(if $(filter 1,$(TOP_RUN16)),$(TOP_RUN16_ECO_ENV))
+
+# With TOP_RUN16 = 1 the ECO also moves the cell at each violation that
+# the first route left (run 17). Its route stood at 145 violations after
+# 20 passes, so the final layout stays the first route's.
+TOP_RUN16_ECO_ENV = ECO_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt
 
 $(TOP_DIR)/11_eco.odb: $(TOP_DIR)/10_route.odb flow/top/eco.tcl
 	$(call run_stage,$(TOP_ECO_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/top/eco.tcl)
 
+# The ECO's route stops after TOP_ECO_ROUTE_END_ITER passes, with its
+# violations in reports-eco/route_drc.rpt: the first route of run 16 held
+# two violations from its twelfth pass to its 28th.
+TOP_ECO_ROUTE_END_ITER ?= 20
+
 $(TOP_DIR)/12_eco_route.odb: $(TOP_DIR)/11_eco.odb flow/common/route.tcl
-	$(call run_stage,$(TOP_ECO_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(TOP_ROUTE_THREADS))
+	$(call run_stage,$(TOP_ECO_ENV) ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/10_route.odb flow/common/final.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)

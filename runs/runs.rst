@@ -48,6 +48,8 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    16  top, slot gates up two         global route -392.8   -56,806  -32.9 0        -   2,671 + 356 hold buffers; 18 rounds
    16  top, and repair on the route   global route -367.7   -1,605   -33.8 0        -   333 buffers, 490 endpoints repaired
    16  top, routed (stopped)          detail route -        -        -     -        2   2 violations from pass 11 to 27
+   17  top, run 16 build routed       sign-off     -297.6   -1,570   -11.0 -        2   short on M2, M3 spacing; no drc run
+   17  top, ECO along saved guides    detail route +10.4    0        +5.2  -        145 242 cells added; 20 passes
    === ============================== ============ ======== ======== ===== ======== === ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -96,3 +98,7 @@ The records are:
   hold misses (the clock wire estimate), the pin, placement and global
   route trials, and a build with the slot gates moved up the tree whose
   detailed route had not ended.
+- ``17_run16_route_and_eco.rst``: the run 16 build routed to its end (two
+  violations), its timing on extracted parasitics, repair with the wires
+  kept, with a new global route and along the saved guides, and its
+  sign-off without ``drc``.

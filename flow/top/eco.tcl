@@ -15,6 +15,11 @@
 # counts every net with wires as routed (none routed again), and the guides
 # that the detailed route saved miss pins (EST-0026), so the resizer could
 # not take parasitics from them (RSZ-0074, run 15).
+#
+# ECO_DRC_REPORT names the first detailed route's violation report. The
+# cell whose signal pin lies nearest to each violation moves along its row
+# before the legalizer runs, so that the new route does not meet the same
+# pin access again (run 17).
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/floorplan_util.tcl
@@ -71,6 +76,127 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 report_state repaired
+
+# ----------------------------------------------------------------------------
+# Cells at the first route's violations
+# ----------------------------------------------------------------------------
+# The router's report gives each violation as a type line, a line of the
+# objects at it and a box line; any other line stops the stage.
+proc read_route_violations {file_name} {
+  set violations {}
+  set f [open $file_name]
+  foreach line [split [read $f] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      set current [dict create type [string trim [string range $line 15 end]] nets {}]
+    } elseif {[string match "srcs:*" $line]} {
+      # Split on blanks, not as a Tcl list, which would drop the
+      # backslashes that the names' brackets carry.
+      foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        if {[string match net:* $source]} {
+          dict lappend current nets [string range $source 4 end]
+        }
+      }
+    } elseif {[string match "bbox =*" $line]} {
+      if {![regexp {\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*on Layer\s+(\S+)} \
+              $line -> x1 y1 x2 y2 layer]} {
+        error "eco: unparsed line in the router's report: $line"
+      }
+      dict set current box [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+      dict set current layer $layer
+      lappend violations $current
+    } elseif {$line ne ""} {
+      error "eco: unparsed line in the router's report: $line"
+    }
+  }
+  close $f
+  return $violations
+}
+
+proc box_distance {box x1 y1 x2 y2} {
+  set dx [expr {max(0, max([$box xMin] - $x2, $x1 - [$box xMax]))}]
+  set dy [expr {max(0, max([$box yMin] - $y2, $y1 - [$box yMax]))}]
+  return [expr {$dx + $dy}]
+}
+
+# The cell moves to the nearest free place in its row at least four sites
+# away, in steps of two sites (three M1 pitches), so that its pins keep
+# their offset to the M1 and M3 tracks. The legalizer below then sees no
+# overlap.
+proc move_cell_at {violation} {
+  set block [ord::get_db_block]
+  lassign [dict get $violation box] x1 y1 x2 y2
+  set best {}
+  set best_distance {}
+  foreach name [dict get $violation nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the design"
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set distance [box_distance [$iterm getBBox] $x1 $y1 $x2 $y2]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no movable cell at the [dict get $violation type] violation on [dict get $violation layer]"
+  }
+  set box [$best getBBox]
+  set spans {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $best || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]
+        || [$other_box xMax] < [$box xMin] - [dbu 20] || [$other_box xMin] > [$box xMax] + [dbu 20]} {
+      continue
+    }
+    lappend spans [list [$other_box xMin] [$other_box xMax]]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  lassign [$best getLocation] x y
+  set width [$box getDX]
+  for {set step 4} {$step <= 200} {incr step 2} {
+    foreach direction {1 -1} {
+      set new_x [expr {$x + $direction * $step * $site_width}]
+      if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {$new_x < [lindex $span 1] && $new_x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $best setLocation $new_x $y
+        puts [format "eco: %s (%s) moved %+.3f um for the %s violation on %s between %s" \
+                [$best getName] [[$best getMaster] getName] [expr {($new_x - $x) / 1000.0}] \
+                [dict get $violation type] [dict get $violation layer] [join [dict get $violation nets] {, }]]
+        return
+      }
+    }
+  }
+  error "eco: no free place within 200 sites of [$best getName]"
+}
+
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  set violations [read_route_violations $::env(ECO_DRC_REPORT)]
+  puts "eco: [llength $violations] violations in the first route's report"
+  foreach violation $violations {
+    move_cell_at $violation
+  }
+}
 
 lift_cells_off_engines
 detailed_placement
@@ -207,6 +333,8 @@ foreach inst [macro_instances] {
   }
 }
 
+set gcell_x [expr {[lindex $grid_x 2] - [lindex $grid_x 1]}]
+set gcell_y [expr {[lindex $grid_y 2] - [lindex $grid_y 1]}]
 set kept 0
 set combed 0
 set over_engine 0
@@ -253,34 +381,68 @@ foreach net [$block getNets] {
   set trunk_row [lindex [lsort -integer $rows] [expr {[llength $rows] / 2}]]
   set cols {}
   foreach pin $pins {
-    lassign $pin x y top
-    set col [gcell_index $grid_x $x]
-    set row [gcell_index $grid_y $y]
-    lappend cols $col
+    lappend cols [gcell_index $grid_x [lindex $pin 0]]
+  }
+  set col_min [tcl::mathfunc::min {*}$cols]
+  set col_max [tcl::mathfunc::max {*}$cols]
+  # A comb whose trunk or a branch would run over an engine, which takes M1
+  # to M6, gets the box of its pins on M6 and M7 instead, with stacks to M7
+  # at its pins (run 17: the coefficient outputs reach their ports over the
+  # engines). The gcell of a pin on an engine's edge overlaps the engine, so
+  # an engine counts from one gcell inside its edge.
+  set spans [list [list $col_min $trunk_row $col_max $trunk_row]]
+  foreach col $cols row $rows {
+    lappend spans [list $col $row $col $trunk_row]
+  }
+  set crosses 0
+  foreach span $spans {
+    lassign $span c1 r1 c2 r2
+    if {$c1 > $c2} { lassign [list $c2 $c1] c1 c2 }
+    if {$r1 > $r2} { lassign [list $r2 $r1] r1 r2 }
+    set x1 [lindex $grid_x $c1]
+    set x2 [lindex $grid_x [expr {$c2 + 1}]]
+    set y1 [lindex $grid_y $r1]
+    set y2 [lindex $grid_y [expr {$r2 + 1}]]
+    foreach engine $engine_boxes {
+      if {$x2 > [$engine xMin] + $gcell_x && $x1 < [$engine xMax] - $gcell_x
+          && $y2 > [$engine yMin] + $gcell_y && $y1 < [$engine yMax] - $gcell_y} {
+        set crosses 1
+      }
+    }
+  }
+  if {$crosses} {
+    foreach col $cols row $rows {
+      for {set level 2} {$level <= 7} {incr level} {
+        add_guide $net [[$tech findRoutingLayer $level] getName] $col $row $col $row
+      }
+    }
+    set row_min [tcl::mathfunc::min {*}$rows]
+    set row_max [tcl::mathfunc::max {*}$rows]
+    add_guide $net M6 $col_min $row_min $col_max $row_max
+    add_guide $net M7 $col_min $row_min $col_max $row_max
+    incr over_engine
+    continue
+  }
+  foreach pin $pins col $cols row $rows {
+    set top [lindex $pin 2]
     for {set level 2} {$level <= max($top, 4)} {incr level} {
       add_guide $net [[$tech findRoutingLayer $level] getName] $col $row $col $row
     }
     add_guide $net M3 $col $row $col $trunk_row
   }
-  set x1 [lindex $grid_x [tcl::mathfunc::min {*}$cols]]
-  set x2 [lindex $grid_x [expr {[tcl::mathfunc::max {*}$cols] + 1}]]
-  set y1 [lindex $grid_y $trunk_row]
-  set y2 [lindex $grid_y [expr {$trunk_row + 1}]]
-  foreach engine $engine_boxes {
-    if {$x2 > [$engine xMin] && $x1 < [$engine xMax] && $y2 > [$engine yMin] && $y1 < [$engine yMax]} {
-      puts "eco: the M4 trunk of [$net getName] crosses an engine"
-      incr over_engine
-    }
-  }
-  add_guide $net M4 [tcl::mathfunc::min {*}$cols] $trunk_row [tcl::mathfunc::max {*}$cols] $trunk_row
+  add_guide $net M4 $col_min $trunk_row $col_max $trunk_row
   incr combed
 }
-puts "eco: nets to route: $kept keep their guides, $combed get combs; $over_engine trunks cross an engine"
+puts "eco: nets to route: $kept keep their guides, $combed get combs, $over_engine would cross an engine and get M6 and M7 over their pins' box"
 
-# The detailed route takes every net as unrouted, and with the wires of the
-# untouched nets left in place it met them as obstructions: 473,960
-# violations at 30% of its first pass, against 5,208 in a first route
-# (run 15). Every signal wire goes, and the whole layout is routed again
+# With the wires of the untouched nets left in place the detailed route met
+# 473,960 violations at 30% of its first pass, against 5,208 in a first
+# route (run 15), and 314,208 at 20% in a trial on run 14's layout
+# (run 17). A route that kept every wire and routed only the nets of two
+# moved cells stopped in its first pass: a scan enable pin that it did
+# not route had no access point (DRT-1231, run 17), with or without the
+# stored access points.
+# Every signal wire therefore goes, and the whole layout is routed again
 # along the saved guides.
 set removed 0
 foreach net [$block getNets] {

@@ -38,8 +38,12 @@ misses from a clock wire estimate on M5 where the top's clock routes on M2
 to M4 (run 16). A build that moves those registers' clock gates up the
 tree, estimates the clock on M2 to M4 and repairs once more on the global
 route (`make TOP_RUN16=1`) took the global route from -819.0 to -367.7 ps
-of setup, but its detailed route held two violations for 17 passes and was
-stopped, so it is not part of the build yet. Every check that is not met
+of setup. Routed to its end, that build reads setup -283.2 ps on 99
+endpoints and hold -10.4 ps on 25 on its extracted parasitics (run 14:
+-570.9 ps on 765 and -30.6 ps on 1,159), but its detailed route leaves two
+violations in the west column, one of them a short, and the ECO that
+repairs it and routes it again stood at 145 violations after 20 passes
+(run 17), so it is not part of the build yet. Every check that is not met
 stands in `signoff/pending` with its figure, and the own checks in the same
 file under keys without a colon.
 
@@ -113,7 +117,8 @@ Every command runs from the project's root. The tests are run with
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
 | `make top-eco`         | the top's ECO on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
-| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair (not part of the build: its detailed route held two violations and was stopped) |
+| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair (not part of the build: its detailed route leaves two violations, run 17) |
+| `make TOP_RUN16=1 top-eco` | that top's ECO, which also moves the cell at each violation of its first route, and the route after it (145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
 
