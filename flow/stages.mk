@@ -305,11 +305,14 @@ $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/grt.tcl)
 
 # The top's detailed route takes most of the build, and runs alone, on 14
-# threads.
+# threads. With TOP_RUN16 = 1 it stops after twelve passes, from which on
+# run 16's route held its last two violations (runs 16 and 17), and the
+# next stage mends what it leaves.
 TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_END_ITER ?= $(if $(filter 1,$(TOP_RUN16)),12,$(ROUTE_END_ITER))
 
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_grt.odb flow/common/route.tcl
-	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(TOP_ROUTE_THREADS))
+	$(call run_stage,$(TOP_ROUTE_ENV) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(TOP_ROUTE_THREADS))
 
 # An ECO that repairs the routed layout on its extracted parasitics
 # (flow/top/eco.tcl) and routes it again in detail along the guides that
@@ -336,7 +339,31 @@ TOP_ECO_ROUTE_END_ITER ?= 20
 $(TOP_DIR)/12_eco_route.odb: $(TOP_DIR)/11_eco.odb flow/common/route.tcl
 	$(call run_stage,$(TOP_ECO_ENV) ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/route.tcl,$(TOP_ROUTE_THREADS))
 
-$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/10_route.odb flow/common/final.tcl
+# The first route's last violations are mended on the routed layout, with
+# every other wire kept (flow/top/route_fix.tcl). An attempt that stops on a
+# pin without an access point (DRT-1231) names that pin's net and ends with
+# code 3, and the next attempt takes that net's wires as well, up to
+# TOP_FIX_ATTEMPTS attempts. A route that ended clean passes unchanged.
+TOP_FIX_ATTEMPTS ?= 8
+TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt \
+              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt
+
+$(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/common/route_violations.tcl
+	@echo "stage $(notdir $@)"
+	@rm -f $(TOP_DIR)/route_fix_nets.txt
+	@attempt=1; while true; do \
+	  log=$(basename $@)_$$attempt.log; \
+	  $(TOP_FIX_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
+	    $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/top/route_fix.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then cp $$log $(basename $@).log; break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -ge $(TOP_FIX_ATTEMPTS) ]; then \
+	    grep -v STA-1212 $$log | tail -30; exit 1; fi; \
+	  echo "  attempt $$attempt: $$(tail -1 $(TOP_DIR)/route_fix_nets.txt) added"; \
+	  attempt=$$((attempt + 1)); \
+	done
+
+$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/11_route_fix.odb flow/common/final.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)
 
 $(TOP_DIR)/cdec_top.def $(TOP_DIR)/cdec_top.v: $(TOP_DIR)/cdec_top.odb
@@ -350,7 +377,7 @@ $(TOP_DIR)/cdec_top.gds: $(TOP_DIR)/cdec_top.odb $(TOP_DIR)/cdec_top.def $(TOP_D
 	$(call stream_gds,cdec_top,$(TOP_DIR),$(STDCELL_GDS) $(ENGINE_DIR)/cdec_engine.gds)
 
 # Drawn before fill, which would cover the cells.
-$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/10_route.odb flow/common/layout_picture.py
+$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/11_route_fix.odb flow/common/layout_picture.py
 	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
 
 top-eco:       $(TOP_DIR)/12_eco_route.odb

@@ -1,0 +1,355 @@
+# ============================================================================
+# route_fix.tcl : ECO on the routed layout with the untouched wires kept
+# ============================================================================
+# The detailed route can end with a few violations that its later passes do
+# not resolve (run 16: a short on M2 and an M3 spacing miss, held from the
+# twelfth pass to the 28th). This stage mends them on the routed database,
+# and with FIX_REPAIR = 1 it also repairs slew, setup and hold on the
+# parasitics extracted from the routed wires. Every other wire stays:
+#
+# - with FIX_REPAIR, the resizer works on the extracted parasitics, with
+#   placement estimates for the nets that it makes or changes; the cells
+#   that it leaves alone are locked while the new and resized ones are
+#   legalized, so that no other cell moves;
+# - the cell whose signal pin lies nearest each violation of the first
+#   route moves along its row to the nearest free place
+#   (flow/common/route_violations.tcl);
+# - the nets at each violation, the nets of every new, moved or resized
+#   cell, and every net whose saved guides on M1 to M4 come within
+#   FIX_MARGIN um of a violation or of such a cell lose their wires;
+# - the global route is mended for the changed nets (global_route
+#   -start_incremental and -end_incremental; in a fresh session it routes
+#   them without the other nets' usage), and the detailed route routes the
+#   nets without wires along their guides, with every other wire in place.
+#
+# The detailed route can stop in its pin access with DRT-1231 on a pin of a
+# net whose wires were kept (run 17). The stage then writes that net to
+# FIX_NET_FILE and exits with code 3, and the make rule runs it again with
+# that net's wires removed as well. A layout whose first route ended clean
+# and that needs no repair passes through unchanged.
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/floorplan_util.tcl
+source $::env(FLOW_DIR)/common/route_violations.tcl
+load_stage $::env(INPUT_DB)
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set block [ord::get_db_block]
+set margin [dbu [expr {[info exists ::env(FIX_MARGIN)] ? $::env(FIX_MARGIN) : 1.0}]]
+set repair [expr {[info exists ::env(FIX_REPAIR)] && $::env(FIX_REPAIR)}]
+
+set violations [read_route_violations $::env(FIX_DRC_REPORT)]
+puts "route fix: [llength $violations] violations in the first route's report"
+if {[llength $violations] == 0 && !$repair} {
+  save_stage $::env(OUTPUT_DB)
+  exit 0
+}
+
+proc report_state {when} {
+  puts "route fix: timing $when"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators > $::report_dir/fix_electrical_$when.rpt
+  set count 0
+  set f [open $::report_dir/fix_electrical_$when.rpt]
+  foreach line [split [read $f] \n] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  close $f
+  puts "route fix: $count slew and capacitance violations $when"
+}
+
+# The nets that lose their wires, and the boxes near which other nets lose
+# theirs too.
+set nets [dict create]
+set boxes {}
+proc add_net {net} {
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set ::nets [$net getName] $net
+  }
+}
+proc add_inst {inst} {
+  set box [$inst getBBox]
+  lappend ::boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    add_net [$iterm getNet]
+  }
+}
+
+set_route_layers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted parasitics
+# ----------------------------------------------------------------------------
+set before [dict create]
+set before_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+if {$repair} {
+  # A buffer that the repair takes out leaves its nets joined with no cell
+  # of theirs changed, so the nets of every cell are noted first.
+  foreach inst [$block getInsts] {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+    dict set before_nets [$inst getName] $names
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $report_dir/fix.spef
+  read_spef $report_dir/fix.spef
+  report_state before
+  est::set_parasitics_src placement
+  if {[info exists ::env(MAX_FANOUT)]} {
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+  }
+  # The nets that the repair makes are timed on placement estimates, so
+  # setup and hold keep small margins for their wires.
+  set setup_margin [expr {[info exists ::env(FIX_SETUP_MARGIN)] ? $::env(FIX_SETUP_MARGIN) : 10}]
+  set hold_margin [expr {[info exists ::env(FIX_HOLD_MARGIN)] ? $::env(FIX_HOLD_MARGIN) : 5}]
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  report_state repaired
+}
+
+# ----------------------------------------------------------------------------
+# Cells at the first route's violations
+# ----------------------------------------------------------------------------
+foreach violation $violations {
+  lappend boxes [dict get $violation box]
+  foreach name [dict get $violation nets] {
+    add_net [$block findNet $name]
+  }
+  move_cell_at $violation
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of the new and resized cells, with the others locked
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] x y master
+  lassign [$inst getLocation] new_x new_y
+  if {$x == $new_x && $y == $new_y && $master eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$repair} {
+  lift_cells_off_engines
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] new_x new_y
+    if {$x == $new_x && $y == $new_y && $master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } else {
+      incr moved
+    }
+  } else {
+    incr added
+  }
+  add_inst $inst
+}
+set removed 0
+dict for {name net_names} $before_nets {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  incr removed
+  foreach net_name $net_names {
+    add_net [$block findNet $net_name]
+  }
+}
+puts "route fix: $added cells added, $moved moved, $resized resized, $removed removed"
+
+# Nets named by an earlier attempt (DRT-1231).
+set net_file $::env(FIX_NET_FILE)
+if {[file exists $net_file]} {
+  set f [open $net_file]
+  foreach name [split [string trim [read $f]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route fix: no net $name in the design ($net_file)"
+    }
+    add_net $net
+  }
+  close $f
+}
+
+# ----------------------------------------------------------------------------
+# Nets near the violations and the changed cells
+# ----------------------------------------------------------------------------
+# The guides that the detailed route saved cover each net's wires, so a net
+# counts when one of its guides on M1 to M4 lies in a gcell that a box,
+# grown by the margin, touches. A guide spans whole gcells, so this takes a
+# few more nets than the wires themselves would.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+set marked [dict create]
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  set c1 [gcell_index $grid_x [expr {$x1 - $margin}]]
+  set c2 [gcell_index $grid_x [expr {$x2 + $margin}]]
+  set r1 [gcell_index $grid_y [expr {$y1 - $margin}]]
+  set r2 [gcell_index $grid_y [expr {$y2 + $margin}]]
+  for {set c $c1} {$c <= $c2} {incr c} {
+    for {set r $r1} {$r <= $r2} {incr r} {
+      dict set marked $c,$r 1
+    }
+  }
+}
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $nets [$net getName]]
+      || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    incr unguided
+    continue
+  }
+  set near 0
+  foreach guide $guides {
+    if {[[$guide getLayer] getRoutingLevel] > 4} {
+      continue
+    }
+    set guide_box [$guide getBox]
+    set c1 [gcell_index $grid_x [$guide_box xMin]]
+    set c2 [gcell_index $grid_x [expr {[$guide_box xMax] - 1}]]
+    set r1 [gcell_index $grid_y [$guide_box yMin]]
+    set r2 [gcell_index $grid_y [expr {[$guide_box yMax] - 1}]]
+    for {set c $c1} {$c <= $c2 && !$near} {incr c} {
+      for {set r $r1} {$r <= $r2} {incr r} {
+        if {[dict exists $marked $c,$r]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      add_net $net
+      break
+    }
+  }
+}
+puts "route fix: [dict size $marked] gcells marked; $unguided routed nets without saved guides are kept"
+
+check_placement -verbose
+
+set cleared 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "route fix: $cleared of [dict size $nets] nets lose their wires"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_fix.rpt
+
+# Every net with two or more pins and no wires has to have guides now.
+set missing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    puts "route fix: net [$net getName] has neither wires nor guides"
+    incr missing
+  }
+}
+if {$missing} {
+  error "route fix: $missing nets have neither wires nor guides"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route of the nets without wires
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[catch {
+  detailed_route \
+    -output_drc      $report_dir/route_fix_drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -save_guide_updates \
+    -verbose 1
+} message]} {
+  # A pin without an access point: its net goes on the list, and the rule
+  # runs the stage again. Any other error stops the stage.
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set found ""
+  foreach word [regexp -all -inline {\S+} $message] {
+    set word [string trim $word ".,;:'\"()"]
+    set slash [string last / $word]
+    if {$slash <= 0} {
+      continue
+    }
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set found [[$iterm getNet] getName]
+      break
+    }
+  }
+  if {$found eq "" || [dict exists $nets $found]} {
+    error "route fix: no new net named in the router's message: $message"
+  }
+  set f [open $net_file a]
+  puts $f $found
+  close $f
+  puts "route fix: DRT-1231 on net $found; its wires go too in the next attempt"
+  exit 3
+}
+
+set count 0
+set f [open $report_dir/route_fix_drc.rpt]
+foreach line [split [read $f] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr count
+  }
+}
+close $f
+puts "route fix: $count violations after the repair route"
+
+check_placement -verbose
+global_connect
+save_stage $::env(OUTPUT_DB)
