@@ -344,9 +344,14 @@ $(TOP_DIR)/12_eco_route.odb: $(TOP_DIR)/11_eco.odb flow/common/route.tcl
 # pin without an access point (DRT-1231) names that pin's net and ends with
 # code 3, and the next attempt takes that net's wires as well, up to
 # TOP_FIX_ATTEMPTS attempts. A route that ended clean passes unchanged.
+# The stage runs on seven threads, so that a second one can run beside it.
+# TOP_FIX_REPAIR = 1 also repairs slew, setup and hold on the routed
+# layout's extracted parasitics.
 TOP_FIX_ATTEMPTS ?= 8
+TOP_FIX_THREADS  ?= 7
+TOP_FIX_REPAIR   ?= 0
 TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt \
-              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt
+              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR)
 
 $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/common/route_violations.tcl
 	@echo "stage $(notdir $@)"
@@ -354,7 +359,7 @@ $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow
 	@attempt=1; while true; do \
 	  log=$(basename $@)_$$attempt.log; \
 	  $(TOP_FIX_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
-	    $(OPENROAD) -exit -no_init -threads $(TOP_ROUTE_THREADS) flow/top/route_fix.tcl > $$log 2>&1; \
+	    $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_fix.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then cp $$log $(basename $@).log; break; fi; \
 	  if [ $$status -ne 3 ] || [ $$attempt -ge $(TOP_FIX_ATTEMPTS) ]; then \
