@@ -341,8 +341,9 @@ $(TOP_DIR)/12_eco_route.odb: $(TOP_DIR)/11_eco.odb flow/common/route.tcl
 
 # The first route's last violations are mended on the routed layout, with
 # every other wire kept (flow/top/route_fix.tcl). An attempt that stops on a
-# pin without an access point (DRT-1231) names that pin's net and ends with
-# code 3, and the next attempt takes that net's wires as well, up to
+# pin without an access point (DRT-1231) ends with code 3, the rule notes
+# the pin that the log names, and the next attempt takes its net's wires as
+# well (a pin named twice stops the rule), up to
 # TOP_FIX_ATTEMPTS attempts. A route that ended clean passes unchanged.
 # The stage runs on seven threads, so that a second one can run beside it.
 # TOP_FIX_REPAIR = 1 also repairs slew, setup and hold on the routed
@@ -364,7 +365,12 @@ $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow
 	  if [ $$status -eq 0 ]; then cp $$log $(basename $@).log; break; fi; \
 	  if [ $$status -ne 3 ] || [ $$attempt -ge $(TOP_FIX_ATTEMPTS) ]; then \
 	    grep -v STA-1212 $$log | tail -30; exit 1; fi; \
-	  echo "  attempt $$attempt: $$(tail -1 $(TOP_DIR)/route_fix_nets.txt) added"; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then echo "route fix: no pin in the DRT-1231 message of $$log"; exit 1; fi; \
+	  if [ -f $(TOP_DIR)/route_fix_nets.txt ] && grep -qxF "$$pin" $(TOP_DIR)/route_fix_nets.txt; then \
+	    echo "route fix: $$pin had no access point again"; exit 1; fi; \
+	  echo "$$pin" >> $(TOP_DIR)/route_fix_nets.txt; \
+	  echo "  attempt $$attempt: no access point at $$pin, whose net goes too"; \
 	  attempt=$$((attempt + 1)); \
 	done
 

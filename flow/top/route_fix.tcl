@@ -15,8 +15,9 @@
 #   route moves along its row to the nearest free place
 #   (flow/common/route_violations.tcl);
 # - the nets at each violation, the nets of every new, moved or resized
-#   cell, and every net whose saved guides on M1 to M4 come within
-#   FIX_MARGIN um of a violation or of such a cell lose their wires;
+#   cell, and every net whose saved guides come within FIX_MARGIN um of a
+#   violation (on M1 to M4) or of such a cell (on M1 and M2) lose their
+#   wires;
 # - the global route is mended for the changed nets (global_route
 #   -start_incremental and -end_incremental; in a fresh session it routes
 #   them without the other nets' usage), and the detailed route routes the
@@ -74,7 +75,7 @@ proc add_net {net} {
 }
 proc add_inst {inst} {
   set box [$inst getBBox]
-  lappend ::boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 2]
   foreach iterm [$inst getITerms] {
     add_net [$iterm getNet]
   }
@@ -126,7 +127,7 @@ if {$repair} {
 # Cells at the first route's violations
 # ----------------------------------------------------------------------------
 foreach violation $violations {
-  lappend boxes [dict get $violation box]
+  lappend boxes [list {*}[dict get $violation box] 4]
   foreach name [dict get $violation nets] {
     add_net [$block findNet $name]
   }
@@ -198,10 +199,22 @@ if {[file exists $net_file]} {
     if {$name eq ""} {
       continue
     }
+    # An entry is a net, or a pin (INSTANCE/PIN) whose net is meant.
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "route fix: no net $name in the design ($net_file)"
+    set slash [string last / $name]
+    if {$net eq "NULL" && $slash > 0} {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
     }
+    if {$net eq "NULL"} {
+      error "route fix: no net or connected pin $name in the design ($net_file)"
+    }
+    puts "route fix: [$net getName] named by an earlier attempt ($name)"
     add_net $net
   }
   close $f
@@ -211,9 +224,12 @@ if {[file exists $net_file]} {
 # Nets near the violations and the changed cells
 # ----------------------------------------------------------------------------
 # The guides that the detailed route saved cover each net's wires, so a net
-# counts when one of its guides on M1 to M4 lies in a gcell that a box,
-# grown by the margin, touches. A guide spans whole gcells, so this takes a
-# few more nets than the wires themselves would.
+# counts when one of its guides lies in a gcell that a box, grown by the
+# margin, touches: on M1 to M4 near a violation, and on M1 and M2 near a
+# new, moved or resized cell, whose pins are on M1. (With M1 to M4 near
+# the cells, the repair's 300 cells took the wires of 12,815 nets.) A
+# guide spans whole gcells, so this takes a few more nets than the wires
+# themselves would.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -222,14 +238,16 @@ lappend grid_x [$die xMax]
 lappend grid_y [$die yMax]
 set marked [dict create]
 foreach box $boxes {
-  lassign $box x1 y1 x2 y2
+  lassign $box x1 y1 x2 y2 level
   set c1 [gcell_index $grid_x [expr {$x1 - $margin}]]
   set c2 [gcell_index $grid_x [expr {$x2 + $margin}]]
   set r1 [gcell_index $grid_y [expr {$y1 - $margin}]]
   set r2 [gcell_index $grid_y [expr {$y2 + $margin}]]
   for {set c $c1} {$c <= $c2} {incr c} {
     for {set r $r1} {$r <= $r2} {incr r} {
-      dict set marked $c,$r 1
+      if {![dict exists $marked $c,$r] || [dict get $marked $c,$r] < $level} {
+        dict set marked $c,$r $level
+      }
     }
   }
 }
@@ -246,7 +264,8 @@ foreach net [$block getNets] {
   }
   set near 0
   foreach guide $guides {
-    if {[[$guide getLayer] getRoutingLevel] > 4} {
+    set guide_level [[$guide getLayer] getRoutingLevel]
+    if {$guide_level > 4} {
       continue
     }
     set guide_box [$guide getBox]
@@ -256,7 +275,7 @@ foreach net [$block getNets] {
     set r2 [gcell_index $grid_y [expr {[$guide_box yMax] - 1}]]
     for {set c $c1} {$c <= $c2 && !$near} {incr c} {
       for {set r $r1} {$r <= $r2} {incr r} {
-        if {[dict exists $marked $c,$r]} {
+        if {[dict exists $marked $c,$r] && [dict get $marked $c,$r] >= $guide_level} {
           set near 1
           break
         }
@@ -308,35 +327,13 @@ if {[catch {
     -save_guide_updates \
     -verbose 1
 } message]} {
-  # A pin without an access point: its net goes on the list, and the rule
-  # runs the stage again. Any other error stops the stage.
+  # A pin without an access point: the Tcl error carries only the message
+  # code, so the make rule reads the pin from the log, adds it to
+  # FIX_NET_FILE and runs the stage again. Any other error stops the stage.
   if {![string match *DRT-1231* $message]} {
     error $message
   }
-  set found ""
-  foreach word [regexp -all -inline {\S+} $message] {
-    set word [string trim $word ".,;:'\"()"]
-    set slash [string last / $word]
-    if {$slash <= 0} {
-      continue
-    }
-    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      set found [[$iterm getNet] getName]
-      break
-    }
-  }
-  if {$found eq "" || [dict exists $nets $found]} {
-    error "route fix: no new net named in the router's message: $message"
-  }
-  set f [open $net_file a]
-  puts $f $found
-  close $f
-  puts "route fix: DRT-1231 on net $found; its wires go too in the next attempt"
+  puts "route fix: DRT-1231; the rule names the pin's net for the next attempt"
   exit 3
 }
 
