@@ -50,6 +50,10 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    16  top, routed (stopped)          detail route -        -        -     -        2   2 violations from pass 11 to 27
    17  top, run 16 build routed       sign-off     -297.6   -1,570   -11.0 -        2   short on M2, M3 spacing; no drc run
    17  top, ECO along saved guides    detail route +10.4    0        +5.2  -        145 242 cells added; 20 passes
+   18  engine, rebuilt                sign-off     +81.9    0        +2.0  -        0   SIGNOFF PASS; same figures as run 14
+   18  top, run 16 build, 12 passes   detail route -        -        -     -        2   same passes as run 17; 1 h 53 min
+   18  top, route fix, wires kept     detail route -        -        -     -        -   407 nets; 4,868 after pass 0; stopped
+   18  top, route fix with repair     ECO repair   +10.4    0        +5.2  -        -   11,540 nets rerouted; 292,004 at 30% of pass 0
    === ============================== ============ ======== ======== ===== ======== === ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -102,3 +106,7 @@ The records are:
   violations), its timing on extracted parasitics, repair with the wires
   kept, with a new global route and along the saved guides, and its
   sign-off without ``drc``.
+- ``18_rebuild_and_route_fix.rst``: both levels rebuilt from the committed
+  files on a new machine (the engine's route and sign-off repeat), and the
+  route fix stage that mends a route's last violations with the other
+  wires kept.

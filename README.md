@@ -43,7 +43,14 @@ endpoints and hold -10.4 ps on 25 on its extracted parasitics (run 14:
 -570.9 ps on 765 and -30.6 ps on 1,159), but its detailed route leaves two
 violations in the west column, one of them a short, and the ECO that
 repairs it and routes it again stood at 145 violations after 20 passes
-(run 17), so it is not part of the build yet. Every check that is not met
+(run 17), so it is not part of the build yet. A route fix stage that
+mends a route's last violations with the other wires kept is now part of
+the build (it passes a clean route unchanged); on that build's two
+violations its route counted 4,868 violations across the die after its
+first pass and was stopped (run 18). Both levels were rebuilt from the
+committed files on a new machine in run 18: the engine's route and its
+whole sign-off repeat run 14's figures, and the run 16 top repeats its
+global and detailed route passes. Every check that is not met
 stands in `signoff/pending` with its figure, and the own checks in the same
 file under keys without a colon.
 
@@ -117,7 +124,8 @@ Every command runs from the project's root. The tests are run with
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
 | `make top-eco`         | the top's ECO on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
-| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair (not part of the build: its detailed route leaves two violations, run 17) |
+| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair, its detailed route stopped after twelve passes (not part of the build: the route leaves two violations, run 17, and the route fix did not converge, run 18) |
+| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (its route did not converge, run 18) |
 | `make TOP_RUN16=1 top-eco` | that top's ECO, which also moves the cell at each violation of its first route, and the route after it (145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
@@ -127,5 +135,7 @@ coverage), `make mutants`, the CI flow with the floorplan check, and the
 early sign-off of both levels. A dry run from a clean clone with an empty
 HOME took 16 min 17 s at commit 76c2d66 on an idle machine, 46 min 13 s
 at commit f5b8503 at low priority beside a 14-thread detailed route, and
-14 min 22 s at commit c4b2f2a at low priority beside a 10-thread one, and
-17 min 59 s at commit c4e4c6c at low priority beside a 14-thread one.
+14 min 22 s at commit c4b2f2a at low priority beside a 10-thread one,
+17 min 59 s at commit c4e4c6c at low priority beside a 14-thread one, and
+14 min 58 s at commit 337e3f0 at low priority beside an 8-thread one on a
+new machine.
