@@ -82,8 +82,10 @@ read, database written, 17 s). On the top:
   took 29 minutes on seven threads and ended with 4,868 violations, on
   every layer from M1 to M7, while the 407 nets lie within a few um of the
   two violations (the two scan enable nets have 15 and 16 pins within 3 by
-  8 um). The second pass stood at 3,970 at 30% when the run was stopped,
-  to land.
+  8 um). The later passes brought it down as a first route's passes do:
+  4,868, 1,279, 1,013, 560, 395, 262, 192, 157, 87 after passes 0 to 8
+  (28 minutes for pass 1, then 4 to 7 minutes a pass), and the run was
+  stopped in pass 9, to land, 2 h 6 min after the stage began.
 
 .. table:: Violations after attempt 3's first pass, by type and layer (log of ``11_route_fix_3``)
 
@@ -138,11 +140,12 @@ adds:
   (``TOP_ROUTE_END_ITER``) instead of running on with its two violations;
 - the route fix stage, which mends a route's last violations with the
   other wires kept, and whose DRT-1231 retries work (two pins named, the
-  third attempt routed), but whose route on the top did not converge in
-  the time of this run.
+  third attempt routed); on the top its route was converging (87
+  violations after nine passes) but had not ended when it was stopped.
 
-Still open: a clean route of the run 16 build. The cause of the kept
-wires' violations is the first thing to read, from the report of the
+Still open: a clean route of the run 16 build, by letting the stage's
+route run to its end. The cause of the kept wires' violations is worth
+reading, from the report of the
 stage's route stopped after its first pass (``make TOP_RUN16=1
 ROUTE_END_ITER=1`` on the built first route, which bounds only the
 stage's route then).

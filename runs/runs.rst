@@ -52,7 +52,7 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    17  top, ECO along saved guides    detail route +10.4    0        +5.2  -        145 242 cells added; 20 passes
    18  engine, rebuilt                sign-off     +81.9    0        +2.0  -        0   SIGNOFF PASS; same figures as run 14
    18  top, run 16 build, 12 passes   detail route -        -        -     -        2   same passes as run 17; 1 h 53 min
-   18  top, route fix, wires kept     detail route -        -        -     -        -   407 nets; 4,868 after pass 0; stopped
+   18  top, route fix, wires kept     detail route -        -        -     -        87  407 nets; 4,868 after pass 0; stopped
    18  top, route fix with repair     ECO repair   +10.4    0        +5.2  -        -   11,540 nets rerouted; 292,004 at 30% of pass 0
    === ============================== ============ ======== ======== ===== ======== === ========================================
 

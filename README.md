@@ -47,7 +47,7 @@ repairs it and routes it again stood at 145 violations after 20 passes
 mends a route's last violations with the other wires kept is now part of
 the build (it passes a clean route unchanged); on that build's two
 violations its route counted 4,868 violations across the die after its
-first pass and was stopped (run 18). Both levels were rebuilt from the
+first pass and 87 after nine, when it was stopped (run 18). Both levels were rebuilt from the
 committed files on a new machine in run 18: the engine's route and its
 whole sign-off repeat run 14's figures, and the run 16 top repeats its
 global and detailed route passes. Every check that is not met
@@ -124,8 +124,8 @@ Every command runs from the project's root. The tests are run with
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
 | `make top-eco`         | the top's ECO on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
-| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair, its detailed route stopped after twelve passes (not part of the build: the route leaves two violations, run 17, and the route fix did not converge, run 18) |
-| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (its route did not converge, run 18) |
+| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair, its detailed route stopped after twelve passes (not part of the build: the route leaves two violations, run 17, and the route fix had not ended, 87 violations after nine passes, run 18) |
+| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (292,004 violations at 30% of its first pass, stopped, run 18) |
 | `make TOP_RUN16=1 top-eco` | that top's ECO, which also moves the cell at each violation of its first route, and the route after it (145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
