@@ -359,8 +359,15 @@ TOP_FIX_ATTEMPTS ?= 8
 TOP_FIX_ROUNDS   ?= 6
 TOP_FIX_THREADS  ?= 7
 TOP_FIX_REPAIR   ?= 0
+# A violation that two rounds leave at the same place against a supply via
+# stack loses that stack (ROUND_PERSIST_ACTION in flow/top/route_round.tcl):
+# on the run 16 top the M3 spacing miss of _16662_ at a VDD stack beside
+# the spine stayed through every reroute, cell move and pin swap (runs 19
+# and 20), and went with the stack.
+TOP_FIX_PERSIST_ACTION ?= unstack
 TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt \
-              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR)
+              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR) \
+              ROUND_PERSIST_ACTION=$(TOP_FIX_PERSIST_ACTION)
 
 $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/top/route_round.tcl \
                              flow/common/route_violations.tcl flow/common/hold_wires.tcl

@@ -1,6 +1,6 @@
 # ============================================================================
 # route_violations.tcl : the detailed router's violation report, and the
-# cell moved at each violation
+# cell moved or the pins swapped at each violation
 # ============================================================================
 # The router's report gives each violation as a type line, a line of the
 # objects at it and a box line; any other line stops the stage.
@@ -41,11 +41,11 @@ proc box_distance {box x1 y1 x2 y2} {
   return [expr {$dx + $dy}]
 }
 
-# The cell moves to the nearest free place in its row at least four sites
-# away, in steps of two sites (three M1 pitches), so that its pins keep
-# their offset to the M1 and M3 tracks. The legalizer below then sees no
-# overlap.
-proc move_cell_at {violation} {
+# The cell moves to the nearest free place in its row at least min_sites
+# sites away (four unless given), in steps of two sites (three M1
+# pitches), so that its pins keep their offset to the M1 and M3 tracks.
+# The legalizer below then sees no overlap.
+proc move_cell_at {violation {min_sites 4}} {
   set block [ord::get_db_block]
   lassign [dict get $violation box] x1 y1 x2 y2
   set best {}
@@ -73,6 +73,11 @@ proc move_cell_at {violation} {
   if {$best eq ""} {
     error "route violations: no movable cell at the [dict get $violation type] violation on [dict get $violation layer]"
   }
+  return [move_cell $best $min_sites "the [dict get $violation type] violation on [dict get $violation layer] between [join [dict get $violation nets] {, }]"]
+}
+
+proc move_cell {best min_sites reason} {
+  set block [ord::get_db_block]
   set box [$best getBBox]
   set spans {}
   foreach other [$block getInsts] {
@@ -87,7 +92,10 @@ proc move_cell_at {violation} {
   set core [$block getCoreArea]
   lassign [$best getLocation] x y
   set width [$box getDX]
-  for {set step 4} {$step <= 200} {incr step 2} {
+  if {$min_sites < 2 || $min_sites % 2} {
+    error "route violations: a cell moves by an even number of sites, at least two, not $min_sites"
+  }
+  for {set step $min_sites} {$step <= 200} {incr step 2} {
     foreach direction {1 -1} {
       set new_x [expr {$x + $direction * $step * $site_width}]
       if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} {
@@ -102,14 +110,205 @@ proc move_cell_at {violation} {
       }
       if {$free} {
         $best setLocation $new_x $y
-        puts [format "route violations: %s (%s) moved %+.3f um for the %s violation on %s between %s" \
-                [$best getName] [[$best getMaster] getName] [expr {($new_x - $x) / 1000.0}] \
-                [dict get $violation type] [dict get $violation layer] [join [dict get $violation nets] {, }]]
+        puts [format "route violations: %s (%s) moved %+.3f um for %s" \
+                [$best getName] [[$best getMaster] getName] [expr {($new_x - $x) / 1000.0}] $reason]
         return $best
       }
     }
   }
   error "route violations: no free place within 200 sites of [$best getName]"
+}
+
+# Pin swap: at a violation that a cell move would not serve, the input pin
+# nearest the violation trades its net with another input of the same cell
+# that the cell's Liberty function treats alike (A1 and A2 of an AO21: the
+# output is the same for every input value with the two exchanged). The
+# partner is the alike input farthest from the violation. Only the two
+# nets change; the cell stays where it is. The caller has read the
+# Liberty views. Functions with operators other than !, *, &, +, | and
+# parentheses are not read (error).
+proc liberty_expr {function} {
+  if {![regexp {^[A-Za-z0-9_!*&+|() ]+$} $function] || [regexp {[A-Za-z0-9_)]\s+[A-Za-z0-9_(!]} $function]} {
+    error "route violations: Liberty function '$function' is not read by the pin swap"
+  }
+  set expression [string map {* & + |} $function]
+  regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {$v(&)} expression
+  return $expression
+}
+
+proc alike_inputs {cell_name pin_a pin_b} {
+  set cell [sta::find_liberty_cell $cell_name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "route violations: no Liberty view of $cell_name for the pin swap"
+  }
+  set inputs {}
+  set outputs {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_pwr_gnd]} {
+      continue
+    }
+    set function [$port function]
+    if {$function ne ""} {
+      lappend outputs [liberty_expr $function]
+    } else {
+      lappend inputs [$port bus_name]
+    }
+  }
+  $iterator finish
+  if {[llength $outputs] == 0 || $pin_a ni $inputs || $pin_b ni $inputs} {
+    return 0
+  }
+  set count [llength $inputs]
+  for {set value 0} {$value < (1 << $count)} {incr value} {
+    array unset v
+    for {set i 0} {$i < $count} {incr i} {
+      set v([lindex $inputs $i]) [expr {($value >> $i) & 1}]
+    }
+    set before {}
+    foreach expression $outputs {
+      lappend before [expr $expression]
+    }
+    lassign [list $v($pin_a) $v($pin_b)] value_a value_b
+    set v($pin_a) $value_b
+    set v($pin_b) $value_a
+    foreach expression $outputs old $before {
+      if {[expr $expression] != $old} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc swap_pins_at {violation} {
+  set block [ord::get_db_block]
+  lassign [dict get $violation box] x1 y1 x2 y2
+  set best {}
+  set best_distance {}
+  foreach name [dict get $violation nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route violations: no net $name in the design"
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set distance [box_distance [$iterm getBBox] $x1 $y1 $x2 $y2]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $iterm
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "route violations: no cell input at the [dict get $violation type] violation on [dict get $violation layer]"
+  }
+  set inst [$best getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$best getMTerm] getName]
+  set partner {}
+  set partner_distance {}
+  foreach other [$inst getITerms] {
+    set other_pin [[$other getMTerm] getName]
+    if {$other eq $best || ![$other isInputSignal] || [$other getNet] eq "NULL"
+        || ![alike_inputs $master $pin $other_pin]} {
+      continue
+    }
+    set distance [box_distance [$other getBBox] $x1 $y1 $x2 $y2]
+    if {$partner eq "" || $distance > $partner_distance} {
+      set partner $other
+      set partner_distance $distance
+    }
+  }
+  if {$partner eq ""} {
+    error "route violations: $master has no input that its function treats as $pin"
+  }
+  set net_a [$best getNet]
+  set net_b [$partner getNet]
+  $best disconnect
+  $partner disconnect
+  $best connect $net_b
+  $partner connect $net_a
+  puts [format "route violations: %s (%s) pins %s and %s trade nets (%s, %s) for the %s violation on %s between %s" \
+          [$inst getName] $master $pin [[$partner getMTerm] getName] [$net_a getName] [$net_b getName] \
+          [dict get $violation type] [dict get $violation layer] [join [dict get $violation nets] {, }]]
+  return [list $net_a $net_b]
+}
+
+# Supply via stack removal: a violation against VDD or VSS whose supply
+# shape is the metal of a via stack (the grid's stripe-to-rail stack) is
+# mended by taking that stack away at that crossing: the supply net's vias
+# whose box holds the violation box's centre, and every via and small
+# metal patch of the net within their x span and within 0.1 um of their
+# centre in y. Shapes wider than 0.5 um (the rail's own M1-M2 via array
+# along the row, the stripes) are not part of a stack. The rail keeps its
+# other crossings, one stripe pitch to either side; the static IR drop is
+# checked on the result by the sign-off. Returns the number of shapes
+# removed (an error when there is none).
+proc remove_supply_stack_at {violation} {
+  set block [ord::get_db_block]
+  lassign [dict get $violation box] x1 y1 x2 y2
+  set cx [expr {($x1 + $x2) / 2}]
+  set cy [expr {($y1 + $y2) / 2}]
+  set removed {}
+  foreach name [dict get $violation nets] {
+    if {$name ni {VDD VSS}} {
+      continue
+    }
+    set net [$block findNet $name]
+    # The stack: vias whose box holds the centre; then every via of the net
+    # that shares the crossing (same x span within the widest such box and a
+    # centre within 0.1 um in y).
+    set hits {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getDX] <= [dbu 0.5] && [$box xMin] <= $cx && $cx <= [$box xMax]
+            && [$box yMin] <= $cy && $cy <= [$box yMax]} {
+          lappend hits $box
+        }
+      }
+    }
+    if {[llength $hits] == 0} {
+      continue
+    }
+    set sx1 [tcl::mathfunc::min {*}[lmap b $hits {$b xMin}]]
+    set sx2 [tcl::mathfunc::max {*}[lmap b $hits {$b xMax}]]
+    set sy [expr {([[lindex $hits 0] yMin] + [[lindex $hits 0] yMax]) / 2}]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getDX] <= [dbu 0.5] && [$box getDY] <= [dbu 0.5] && [$box xMax] >= $sx1 && [$box xMin] <= $sx2
+            && abs(([$box yMin] + [$box yMax]) / 2 - $sy) <= [dbu 0.1]} {
+          if {[$box isVia]} {
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$box getTechVia]
+            }
+            set shape "via [$via getName]"
+          } else {
+            set shape "[[$box getTechLayer] getName] patch"
+          }
+          lappend removed [list $box $shape [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+        }
+      }
+    }
+  }
+  if {[llength $removed] == 0} {
+    error "route violations: no supply via at the [dict get $violation type] violation on [dict get $violation layer]"
+  }
+  foreach item $removed {
+    lassign $item box via_name bx1 by1 bx2 by2 name
+    puts [format "route violations: %s %s at (%.3f, %.3f) - (%.3f, %.3f) um removed for the %s violation on %s" \
+            $name $via_name [expr {$bx1 / 1000.0}] [expr {$by1 / 1000.0}] [expr {$bx2 / 1000.0}] [expr {$by2 / 1000.0}] \
+            [dict get $violation type] [dict get $violation layer]]
+    odb::dbSBox_destroy $box
+  }
+  return [llength $removed]
 }
 
 # The gcell that holds a coordinate, from the grid's edges (the die's far

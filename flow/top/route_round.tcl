@@ -51,12 +51,19 @@ if {[llength $previous] == 0} {
 # about it: none (the default), move (at a violation against VDD or VSS,
 # the cell nearest it moves along its row, flow/common/route_violations.tcl,
 # and its nets and the nets with a wire on M1 or M2 over its new place lose
-# their wires) or free (the nets with a wire or via on any layer within
-# ROUND_FREE_MARGIN um lose their wires). On the run 16 top neither helped
-# (run 19): moving both cells left 36 violations, moving the one at the
-# VDD spacing 64 after five passes, and freeing 144 nets within 0.5 um left
-# 1,068, where routing the nets once more left 2, and 1 with the trunk's
-# non-default rule dropped. Round N reads route_fix_drc_<N-2>.rpt beside its own report, and
+# their wires), swap (at a violation against VDD or VSS, the input pin
+# nearest it trades nets with an input that the cell's function treats
+# alike), unstack (at a violation against VDD or VSS, the supply's via
+# stack there is taken away) or free (the nets with a wire or via on any
+# layer within ROUND_FREE_MARGIN um lose their wires). On the run 16 top
+# moves and freeing did not help (run 19): moving both cells left 36
+# violations, moving the one at the VDD spacing 64 after five passes, and
+# freeing 144 nets within 0.5 um left 1,068, where routing the nets once
+# more left 2, and 1 with the trunk's non-default rule dropped. On that
+# one (run 20) a two-site move of either cell left 32 and 88, the pin swap
+# at _32079_ left it in place (its driver _32077_/Y lies under the stack
+# too), a 0.3 um window of nets free to move left 211, and the stack's
+# removal left none. Round N reads route_fix_drc_<N-2>.rpt beside its own report, and
 # round 2 the first route's report (FIX_DRC_REPORT).
 if {![regexp {_([0-9]+)\.rpt$} $::env(ROUND_REPORT) -> round]} {
   error "route round: no round number in $::env(ROUND_REPORT)"
@@ -69,8 +76,23 @@ if {![file exists $earlier_file]} {
 set near [dbu 0.1]
 set moved_boxes {}
 set persist_action [expr {[info exists ::env(ROUND_PERSIST_ACTION)] ? $::env(ROUND_PERSIST_ACTION) : "none"}]
-if {$persist_action ni {none move free}} {
-  error "route round: ROUND_PERSIST_ACTION is none, move or free, not $persist_action"
+if {$persist_action ni {none move swap unstack free}} {
+  error "route round: ROUND_PERSIST_ACTION is none, move, swap, unstack or free, not $persist_action"
+}
+# The pin swap reads the cells' functions from their slow Liberty views.
+if {$persist_action eq "swap"} {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz
+                             INVBUF 220122.lib.gz SEQ 220123.lib} {
+      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${release}
+    }
+  }
+}
+# ROUND_MOVE_MIN_SITES (default 4): the shortest move, in sites (even).
+set move_min_sites [expr {[info exists ::env(ROUND_MOVE_MIN_SITES)] ? $::env(ROUND_MOVE_MIN_SITES) : 4}]
+if {![string is integer -strict $move_min_sites] || $move_min_sites < 2 || $move_min_sites % 2} {
+  error "route round: ROUND_MOVE_MIN_SITES is an even number of sites, at least two, not $move_min_sites"
 }
 set free_margin [dbu [expr {[info exists ::env(ROUND_FREE_MARGIN)] ? $::env(ROUND_FREE_MARGIN) : 0.5}]]
 set free_boxes {}
@@ -89,9 +111,25 @@ foreach violation $previous {
   if {!$persistent || $persist_action eq "none"} {
     continue
   }
-  # A move serves a violation against a supply shape, which no route of the
-  # signal net's can leave; the others are routed again.
-  if {$persist_action eq "move" && [llength [lsearch -all -inline -regexp [dict get $violation nets] {^(VDD|VSS)$}]] == 0} {
+  # A move or a pin swap serves a violation against a supply shape, which
+  # no route of the signal net's can leave; the others are routed again.
+  if {$persist_action in {move swap unstack} && [llength [lsearch -all -inline -regexp [dict get $violation nets] {^(VDD|VSS)$}]] == 0} {
+    continue
+  }
+  if {$persist_action eq "unstack"} {
+    if {[catch {remove_supply_stack_at $violation} count]} {
+      puts "route round: no supply via removed at the [dict get $violation type] violation on [dict get $violation layer]: $count"
+    }
+    continue
+  }
+  if {$persist_action eq "swap"} {
+    if {[catch {swap_pins_at $violation} swapped]} {
+      puts "route round: no pins swapped at the [dict get $violation type] violation on [dict get $violation layer]: $swapped"
+      continue
+    }
+    foreach net $swapped {
+      dict set nets [$net getName] $net
+    }
     continue
   }
   if {$persist_action eq "free"} {
@@ -99,7 +137,7 @@ foreach violation $previous {
                              [expr {$x2 + $free_margin}] [expr {$y2 + $free_margin}]]
     continue
   }
-  if {[catch {move_cell_at $violation} inst]} {
+  if {[catch {move_cell_at $violation $move_min_sites} inst]} {
     puts "route round: no cell moved at the [dict get $violation type] violation on [dict get $violation layer]: $inst"
     continue
   }
@@ -112,6 +150,27 @@ foreach violation $previous {
   set box [$inst getBBox]
   lappend moved_boxes [list [expr {[$box xMin] - [dbu 0.05]}] [expr {[$box yMin] - [dbu 0.05]}] \
                             [expr {[$box xMax] + [dbu 0.05]}] [expr {[$box yMax] + [dbu 0.05]}]]
+}
+# ROUND_MOVE_INSTS: cells named here move by at least ROUND_MOVE_MIN_SITES
+# sites in this round, with the same choice of nets as a move at a
+# violation, whatever the reports say.
+if {[info exists ::env(ROUND_MOVE_INSTS)]} {
+  foreach name $::env(ROUND_MOVE_INSTS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "route round: ROUND_MOVE_INSTS names $name, which is not in the design"
+    }
+    move_cell $inst $move_min_sites "ROUND_MOVE_INSTS"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+    set box [$inst getBBox]
+    lappend moved_boxes [list [expr {[$box xMin] - [dbu 0.05]}] [expr {[$box yMin] - [dbu 0.05]}] \
+                              [expr {[$box xMax] + [dbu 0.05]}] [expr {[$box yMax] + [dbu 0.05]}]]
+  }
 }
 if {[llength $free_boxes]} {
   set around [nets_over_boxes $free_boxes 9 $nets]
