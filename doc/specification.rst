@@ -571,7 +571,11 @@ tree by two drivers, with the clock estimate on M2 to M4 and a repair of
 slew and setup on the global route, took the global route from 35 rounds
 and -819.0 ps of setup to 18 rounds and -367.7 ps; that build's detailed
 route held two violations for 17 passes and was stopped (``TOP_RUN16`` in
-``flow/stages.mk``).
+``flow/stages.mk``). Mended on the routed layout, the build signs off
+setup -268.7 ps and hold -11.0 ps at FF, but its port registers spread
+112.7 ps from their mean at SS against 62.5 ps, and two corner spacing
+misses are left in the west column (run 20), so it is not yet the
+build's top.
 
 8. Modes, reset and test
 ========================

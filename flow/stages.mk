@@ -354,7 +354,16 @@ $(TOP_DIR)/12_eco_route.odb: $(TOP_DIR)/11_eco.odb flow/common/route.tcl
 # and is the first of up to TOP_FIX_ROUNDS rounds: while violations are left,
 # flow/top/route_round.tcl routes the nets that they name again, in a
 # session of its own, and the rule keeps its database if it left fewer
-# (a round that makes no progress ends them).
+# (a round that makes no progress ends them). When a round leaves no
+# violation, flow/top/route_check.tcl checks the rules around every net
+# that the stage routed with all wires regular again (the router does not
+# hold a routed net to every rule against held wiring). What it finds
+# stays in its report (reports-route/route_check_<round>.rpt), or with
+# TOP_FIX_CHECK_ROUNDS = 1 goes to further rounds, up to TOP_FIX_ROUNDS in
+# all. On the run 16 top the check found two corner spacing misses of
+# net2591 after round 2; rounds on them moved the misses to other
+# neighbours (5 after round 3) and left an M4 short after round 4 (run
+# 20), so the rounds after the check are off by default.
 TOP_FIX_ATTEMPTS ?= 8
 TOP_FIX_ROUNDS   ?= 6
 TOP_FIX_THREADS  ?= 7
@@ -365,14 +374,19 @@ TOP_FIX_REPAIR   ?= 0
 # the spine stayed through every reroute, cell move and pin swap (runs 19
 # and 20), and went with the stack.
 TOP_FIX_PERSIST_ACTION ?= unstack
+TOP_FIX_PORT_BUFFERS   ?= 0
+TOP_FIX_SLEW_DRIVERS   ?= 0
+TOP_FIX_CHECK_ROUNDS   ?= 0
 TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt \
               FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR) \
-              ROUND_PERSIST_ACTION=$(TOP_FIX_PERSIST_ACTION)
+              ROUND_PERSIST_ACTION=$(TOP_FIX_PERSIST_ACTION) FIX_PORT_BUFFERS=$(TOP_FIX_PORT_BUFFERS) \
+              FIX_SLEW_DRIVERS=$(TOP_FIX_SLEW_DRIVERS)
 
-$(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/top/route_round.tcl \
+$(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/top/route_round.tcl flow/top/route_check.tcl \
                              flow/common/route_violations.tcl flow/common/hold_wires.tcl
 	@echo "stage $(notdir $@)"
-	@rm -f $(TOP_DIR)/route_fix_nets.txt $(TOP_DIR)/reports-route/route_fix_drc*.rpt $(basename $@)_*.log
+	@rm -f $(TOP_DIR)/route_fix_nets.txt $(TOP_DIR)/reports-route/route_fix_drc*.rpt $(TOP_DIR)/reports-route/route_check*.rpt \
+	  $(TOP_DIR)/reports-route/route_fix_routed.txt $(basename $@)_*.log
 	@attempt=1; while true; do \
 	  log=$(basename $@)_$$attempt.log; \
 	  $(TOP_FIX_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
@@ -391,16 +405,30 @@ $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow
 	done
 	@report=$(TOP_DIR)/reports-route/route_fix_drc.rpt; round=1; \
 	if [ -f $$report ]; then cp $$report $(TOP_DIR)/reports-route/route_fix_drc_1.rpt; fi; \
-	while [ -f $$report ] && grep -q "violation type" $$report && [ $$round -lt $(TOP_FIX_ROUNDS) ]; do \
-	  round=$$((round + 1)); log=$(basename $@)_round$$round.log; \
-	  $(TOP_FIX_ENV) INPUT_DB=$@ OUTPUT_DB=$@.next ROUND_INPUT_REPORT=$$report \
-	    ROUND_REPORT=$(TOP_DIR)/reports-route/route_fix_drc_$$round.rpt \
-	    $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_round.tcl > $$log 2>&1; \
+	while true; do \
+	  while [ -f $$report ] && grep -q "violation type" $$report && [ $$round -lt $(TOP_FIX_ROUNDS) ]; do \
+	    round=$$((round + 1)); log=$(basename $@)_round$$round.log; \
+	    $(TOP_FIX_ENV) INPUT_DB=$@ OUTPUT_DB=$@.next ROUND_INPUT_REPORT=$$report \
+	      ROUND_REPORT=$(TOP_DIR)/reports-route/route_fix_drc_$$round.rpt \
+	      $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_round.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep "^route round:" $$log | sed "s/^/  round $$round: /"; \
+	    if [ $$status -eq 4 ]; then break; fi; \
+	    if [ $$status -ne 0 ]; then grep -v STA-1212 $$log | tail -30; rm -f $@; exit 1; fi; \
+	    mv $@.next $@; cp $(TOP_DIR)/reports-route/route_fix_drc_$$round.rpt $$report; \
+	  done; \
+	  if [ ! -f $(TOP_DIR)/reports-route/route_fix_routed.txt ] || grep -q "violation type" $$report; then break; fi; \
+	  check=$(TOP_DIR)/reports-route/route_check_$$round.rpt; log=$(basename $@)_check$$round.log; \
+	  $(TOP_FIX_ENV) INPUT_DB=$@ CHECK_NET_FILE=$(TOP_DIR)/reports-route/route_fix_routed.txt CHECK_REPORT=$$check \
+	    $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_check.tcl > $$log 2>&1; \
 	  status=$$?; \
-	  grep "^route round:" $$log | sed "s/^/  round $$round: /"; \
-	  if [ $$status -eq 4 ]; then break; fi; \
-	  if [ $$status -ne 0 ]; then grep -v STA-1212 $$log | tail -30; rm -f $@; exit 1; fi; \
-	  mv $@.next $@; cp $(TOP_DIR)/reports-route/route_fix_drc_$$round.rpt $$report; \
+	  grep "^route check:" $$log | sed "s/^/  check after round $$round: /"; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 5 ]; then grep -v STA-1212 $$log | tail -30; rm -f $@; exit 1; fi; \
+	  if [ $(TOP_FIX_CHECK_ROUNDS) -eq 0 ]; then \
+	    echo "  the check's violations stay in $$check (TOP_FIX_CHECK_ROUNDS = 0)"; break; fi; \
+	  cp $$check $$report; \
+	  if [ $$round -ge $(TOP_FIX_ROUNDS) ]; then break; fi; \
 	done
 
 $(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/11_route_fix.odb flow/common/final.tcl

@@ -15,51 +15,56 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
 
 .. table:: Runs
 
-   === ============================== ============ ======== ======== ===== ======== === ========================================
-   Run Level and change               Stage        WNS (ps) TNS (ps) Hold  Overflow DRC Area
-   === ============================== ============ ======== ======== ===== ======== === ========================================
-   01  engine, first RTL              synthesis    -186.4   -16,142  -     -        -   40,675 cells, 10,816 um2
-   02  engine, carry-save loop        synthesis    -62.5    -1,313   -     -        -   33,943 cells
-   03  engine, clock-gated storage    synthesis    -62.5    -1,313   -     -        -   33,943 cells
-   04  engine, 172.8 x 127.44 um      placement    +137.2   0        -     -        -   32,945 cells, 51.2% (fails)
-   04  engine, 172.8 x 120.96 um      placement    +141.6   0        -     0        -   32,790 cells, 53.9%
-   05  top, 15.12 um spine            placement    -644     -        -     -        -   about 23,700 cells
-   05  top, 21.6 um spine             placement    +2.1     0        -     11,913   -   23,763 cells, 533.52 x 263.52 um
-   05  top, M7 open to the router     global route +2.1     0        -     0        -   23,763 cells
-   07  top, spare scan pins tied      placement    +0.7     0        -     0        -   23,733 cells, 533.52 x 263.52 um
-   09  engine, BUFx12f tree           clock tree   +16.5    0        +10.0 -        -   9,075 hold buffers, 241 ps spread
-   09  engine, BUFx4 to BUFx12f       global route +24.2    0        +7.8  0        -   SRAM taps on gated leaves (fails)
-   09  engine, ungated SRAM taps      global route +7.4     0        -1.2  0        -   8,810 + 718 hold buffers
-   10  top, on engine views of GR     global route -1,717   -1.55e6  -67.4 29,953   -   45,579 cells; DRT-0073 at pin access
-   11  engine, routed and signed      sign-off     +57.7    0        +4.8  0        0   44,231 cells, 59.8% (sign-off's count)
-   12  engine, clock pin ECO          sign-off     +57.7    0        +4.8  0        0   same cells; recorded in runs/signoff.csv
-   12  top, M4 pins, trimmed chains   global route -786.5   -5.2e5   -74.2 4,830    -   7,725 + 1,170 hold buffers
-   13  engine, 127.44 um, SRAM bufs   sign-off     +100.9   0        +3.4  0        0   42,262 cells, 55.8% (sign-off's count)
-   13  top, scan order, pins on spine global route -1,416   -1.06e6  -35.0 0        -   28,224 cells; 1,781 + 56 hold buffers
-   13  top, routed to the end         sign-off     -75.5    -841     -19.4 0        224 28,224 cells, 366.1 mW, IR 2.60%
-   14  engine, leaf split, SRAM ECO   sign-off     +81.9    0        +2.0  0        0   43,480 cells, 56.4%, PASS
-   14  top, trunk and balance (trial) global route -        -        -     1        -   197 balance buffers; dropped
-   14  top, trunk, new grid           global route -819.0   -1.4e5   -58.4 0        -   2,720 + 404 hold buffers
-   14  top, routed to the end         sign-off     -570.9   -8,838   -23.4 0        -   IR VDD pass, VSS 1.82%
-   15  top, bump feed on crossings    sign-off     -570.9   -8,838   -23.4 0        0   run 14 layout; IR 1.01%, 1.30%
-   15  top, ECO on routed parasitics  ECO repair   +10.2    0        +5.0  -        -   1,274 cells added; route stopped
-   16  top, pins at the spine's mouth global route -        -        -     9        -   one track a pin; 119 rounds, 529 mm
-   16  top, M2-M4 clock estimate      global route -        -        -     1        -   4,279 hold buffers; 60 rounds
-   16  top, slot gates up two         global route -392.8   -56,806  -32.9 0        -   2,671 + 356 hold buffers; 18 rounds
-   16  top, and repair on the route   global route -367.7   -1,605   -33.8 0        -   333 buffers, 490 endpoints repaired
-   16  top, routed (stopped)          detail route -        -        -     -        2   2 violations from pass 11 to 27
-   17  top, run 16 build routed       sign-off     -297.6   -1,570   -11.0 -        2   short on M2, M3 spacing; no drc run
-   17  top, ECO along saved guides    detail route +10.4    0        +5.2  -        145 242 cells added; 20 passes
-   18  engine, rebuilt                sign-off     +81.9    0        +2.0  -        0   SIGNOFF PASS; same figures as run 14
-   18  top, run 16 build, 12 passes   detail route -        -        -     -        2   same passes as run 17; 1 h 53 min
-   18  top, route fix, wires kept     detail route -        -        -     -        87  407 nets; 4,868 after pass 0; stopped
-   18  top, route fix with repair     ECO repair   +10.4    0        +5.2  -        -   11,540 nets rerouted; 292,004 at 30% of pass 0
-   19  engine, held wires (trial)     detail route -        -        -     -        0   476 nets freed, 43,532 held; 4 passes
-   19  top, route fix, wires held     detail route -        -        -     -        2   3 rounds of 3 or 4 nets; first route's two
-   19  top, and trunk NDR dropped     detail route -        -        -     -        1   M3 spacing to VDD left; 18 min
-   19  top, held, with repair         detail route +10.4    0        +5.2  -        104 590 nets; round 2 left 206 (no progress)
-   19  top, slot gates up one         global route -2,962.6 -        -     11       -   546,049 um; stopped in repair
-   === ============================== ============ ======== ======== ===== ======== === ========================================
+   === ============================== ============ ======== ======== ===== ======== ==== ========================================
+   Run Level and change               Stage        WNS (ps) TNS (ps) Hold  Overflow DRC  Area
+   === ============================== ============ ======== ======== ===== ======== ==== ========================================
+   01  engine, first RTL              synthesis    -186.4   -16,142  -     -        -    40,675 cells, 10,816 um2
+   02  engine, carry-save loop        synthesis    -62.5    -1,313   -     -        -    33,943 cells
+   03  engine, clock-gated storage    synthesis    -62.5    -1,313   -     -        -    33,943 cells
+   04  engine, 172.8 x 127.44 um      placement    +137.2   0        -     -        -    32,945 cells, 51.2% (fails)
+   04  engine, 172.8 x 120.96 um      placement    +141.6   0        -     0        -    32,790 cells, 53.9%
+   05  top, 15.12 um spine            placement    -644     -        -     -        -    about 23,700 cells
+   05  top, 21.6 um spine             placement    +2.1     0        -     11,913   -    23,763 cells, 533.52 x 263.52 um
+   05  top, M7 open to the router     global route +2.1     0        -     0        -    23,763 cells
+   07  top, spare scan pins tied      placement    +0.7     0        -     0        -    23,733 cells, 533.52 x 263.52 um
+   09  engine, BUFx12f tree           clock tree   +16.5    0        +10.0 -        -    9,075 hold buffers, 241 ps spread
+   09  engine, BUFx4 to BUFx12f       global route +24.2    0        +7.8  0        -    SRAM taps on gated leaves (fails)
+   09  engine, ungated SRAM taps      global route +7.4     0        -1.2  0        -    8,810 + 718 hold buffers
+   10  top, on engine views of GR     global route -1,717   -1.55e6  -67.4 29,953   -    45,579 cells; DRT-0073 at pin access
+   11  engine, routed and signed      sign-off     +57.7    0        +4.8  0        0    44,231 cells, 59.8% (sign-off's count)
+   12  engine, clock pin ECO          sign-off     +57.7    0        +4.8  0        0    same cells; recorded in runs/signoff.csv
+   12  top, M4 pins, trimmed chains   global route -786.5   -5.2e5   -74.2 4,830    -    7,725 + 1,170 hold buffers
+   13  engine, 127.44 um, SRAM bufs   sign-off     +100.9   0        +3.4  0        0    42,262 cells, 55.8% (sign-off's count)
+   13  top, scan order, pins on spine global route -1,416   -1.06e6  -35.0 0        -    28,224 cells; 1,781 + 56 hold buffers
+   13  top, routed to the end         sign-off     -75.5    -841     -19.4 0        224  28,224 cells, 366.1 mW, IR 2.60%
+   14  engine, leaf split, SRAM ECO   sign-off     +81.9    0        +2.0  0        0    43,480 cells, 56.4%, PASS
+   14  top, trunk and balance (trial) global route -        -        -     1        -    197 balance buffers; dropped
+   14  top, trunk, new grid           global route -819.0   -1.4e5   -58.4 0        -    2,720 + 404 hold buffers
+   14  top, routed to the end         sign-off     -570.9   -8,838   -23.4 0        -    IR VDD pass, VSS 1.82%
+   15  top, bump feed on crossings    sign-off     -570.9   -8,838   -23.4 0        0    run 14 layout; IR 1.01%, 1.30%
+   15  top, ECO on routed parasitics  ECO repair   +10.2    0        +5.0  -        -    1,274 cells added; route stopped
+   16  top, pins at the spine's mouth global route -        -        -     9        -    one track a pin; 119 rounds, 529 mm
+   16  top, M2-M4 clock estimate      global route -        -        -     1        -    4,279 hold buffers; 60 rounds
+   16  top, slot gates up two         global route -392.8   -56,806  -32.9 0        -    2,671 + 356 hold buffers; 18 rounds
+   16  top, and repair on the route   global route -367.7   -1,605   -33.8 0        -    333 buffers, 490 endpoints repaired
+   16  top, routed (stopped)          detail route -        -        -     -        2    2 violations from pass 11 to 27
+   17  top, run 16 build routed       sign-off     -297.6   -1,570   -11.0 -        2    short on M2, M3 spacing; no drc run
+   17  top, ECO along saved guides    detail route +10.4    0        +5.2  -        145  242 cells added; 20 passes
+   18  engine, rebuilt                sign-off     +81.9    0        +2.0  -        0    SIGNOFF PASS; same figures as run 14
+   18  top, run 16 build, 12 passes   detail route -        -        -     -        2    same passes as run 17; 1 h 53 min
+   18  top, route fix, wires kept     detail route -        -        -     -        87   407 nets; 4,868 after pass 0; stopped
+   18  top, route fix with repair     ECO repair   +10.4    0        +5.2  -        -    11,540 nets rerouted; 292,004 at 30% of pass 0
+   19  engine, held wires (trial)     detail route -        -        -     -        0    476 nets freed, 43,532 held; 4 passes
+   19  top, route fix, wires held     detail route -        -        -     -        2    3 rounds of 3 or 4 nets; first route's two
+   19  top, and trunk NDR dropped     detail route -        -        -     -        1    M3 spacing to VDD left; 18 min
+   19  top, held, with repair         detail route +10.4    0        +5.2  -        104  590 nets; round 2 left 206 (no progress)
+   19  top, slot gates up one         global route -2,962.6 -        -     11       -    546,049 um; stopped in repair
+   20  top, supply stack taken away   detail route -        -        -     -        0    round 2 of 4 nets; the check finds 2
+   20  top, route fix layout          sign-off     -296.7   -3,170   -11.0 -        2    24 checks pass; port skew 112.7 ps
+   20  top, check-driven rounds       detail route -        -        -     -        1    M4 short after round 4; off by default
+   20  top, port buffers moved        detail route -        -        -     -        342  8 buffers; found by the check
+   20  top, and slew drivers          detail route -        -        -     -        2911 25 drivers stronger; found by the check
+   === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
 below (``build/*/reports*/place_summary.txt`` of ``make placed``).
@@ -120,3 +125,8 @@ The records are:
   no router violation on the engine's trial, one left on the run 16 top
   (two until the clock trunk there lost its double spacing) and 104 with
   the repair.
+- ``20_supply_stack_and_route_check.rst``: the run 16 top routed with no
+  router violation once the VDD via stack at its last one was taken away,
+  that layout's sign-off (two corner spacing misses, port skew), the check
+  after the route fix that finds what its held-wire mode hides, and the
+  port buffer and slew driver changes on the routed layout.

@@ -311,6 +311,63 @@ proc remove_supply_stack_at {violation} {
   return [llength $removed]
 }
 
+# A free place for a cell near a point: the rows of the cell's own
+# orientation (so that its rails match) within max_rows rows of the point,
+# at sites whose index keeps the cell's parity (so that its pins keep their
+# offset to the M1 and M3 tracks), nearest the point first, inside a row
+# and overlapping no instance, the engines included. Returns {x y} or an
+# empty list.
+proc free_place_near {inst x y max_rows} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  set orient [$inst getOrient]
+  set old_x [lindex [$inst getLocation] 0]
+  set reach [dbu 40]
+  set best {}
+  set best_distance {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {[$row getOrient] ne $orient || abs($row_y - $y) > $max_rows * $height
+        || [$row_box xMax] < $x - $reach || [$row_box xMin] > $x + $reach} {
+      continue
+    }
+    set step [expr {2 * [[$row getSite] getWidth]}]
+    set spans {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMax] <= $row_y || [$other_box yMin] >= $row_y + $height
+          || [$other_box xMax] < $x - $reach || [$other_box xMin] > $x + $reach} {
+        continue
+      }
+      lappend spans [list [$other_box xMin] [$other_box xMax]]
+    }
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    # The gaps between the sorted spans, from the row's start.
+    set gap_start [$row_box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span span_start span_end
+      set gap_end [expr {min($span_start, [$row_box xMax])}]
+      # The place in the gap nearest the point, on the cell's parity grid.
+      set low [expr {$old_x + int(ceil(double($gap_start - $old_x) / $step)) * $step}]
+      set high [expr {$old_x + int(floor(double($gap_end - $width - $old_x) / $step)) * $step}]
+      if {$low <= $high} {
+        set want [expr {$old_x + int(round(double($x - $width / 2 - $old_x) / $step)) * $step}]
+        set cx [expr {min(max($want, $low), $high)}]
+        set distance [expr {abs($cx + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $cx $row_y]
+          set best_distance $distance
+        }
+      }
+      set gap_start [expr {max($gap_start, $span_end)}]
+    }
+  }
+  return $best
+}
+
 # The gcell that holds a coordinate, from the grid's edges (the die's far
 # edge appended).
 proc gcell_index {edges value} {

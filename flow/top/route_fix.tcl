@@ -82,9 +82,31 @@ set over_margin [dbu [expr {[info exists ::env(FIX_OVER_MARGIN)] ? $::env(FIX_OV
 set neighbours [expr {[info exists ::env(FIX_NEIGHBOURS)] ? $::env(FIX_NEIGHBOURS) : !$hold}]
 set round_iter [expr {!$hold ? $::env(ROUTE_END_ITER) : ([info exists ::env(FIX_ROUND_ITER)] ? $::env(FIX_ROUND_ITER) : 10)}]
 
+# FIX_PORT_BUFFERS = 1 moves the buffer of each output port whose input
+# wire spans more than FIX_PORT_SPAN um (default 20), and through which the
+# way from the driver to the port is a detour (below), from its driver to
+# the nearest free place beside that driver, so that the long wire is
+# driven by the buffer with a sharp input. On the run 16 top engine 0's
+# coefficient outputs leave their multiplexers in the west column, 50 um
+# below the spine, and run to buffers in the spine and from there over
+# the engine to the die's south edge (59 fF into the buffer, 0.39 ns in
+# it, output setup -296.7 ps at SS, run 20).
+set port_buffers [expr {[info exists ::env(FIX_PORT_BUFFERS)] && $::env(FIX_PORT_BUFFERS)}]
+set port_span [dbu [expr {[info exists ::env(FIX_PORT_SPAN)] ? $::env(FIX_PORT_SPAN) : 20}]]
+set port_detour [expr {[info exists ::env(FIX_PORT_DETOUR)] ? $::env(FIX_PORT_DETOUR) : 1.5}]
+set port_slack [expr {[info exists ::env(FIX_PORT_SLACK)] ? $::env(FIX_PORT_SLACK) : 0}]
+
+# FIX_SLEW_DRIVERS = 1 gives the buffer or inverter that drives each pin
+# over its slew limit on the extracted parasitics a stronger master of the
+# same kind (BUFx6f or INVx6 in the same threshold voltage, from smaller
+# ones), at the nearest free place to where it stands. On the run 16 top
+# the slew misses lie on axi_rdata nets that the router detoured, where a
+# BUFx2 drives up to 76 fF (run 17).
+set slew_drivers [expr {[info exists ::env(FIX_SLEW_DRIVERS)] && $::env(FIX_SLEW_DRIVERS)}]
+
 set violations [read_route_violations $::env(FIX_DRC_REPORT)]
 puts "route fix: [llength $violations] violations in the first route's report"
-if {[llength $violations] == 0 && !$repair} {
+if {[llength $violations] == 0 && !$repair && !$port_buffers && !$slew_drivers} {
   save_stage $::env(OUTPUT_DB)
   exit 0
 }
@@ -133,6 +155,14 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Repair on the extracted parasitics
 # ----------------------------------------------------------------------------
+# Timing on the parasitics extracted from the routed wires, for the repair
+# and for the choice of port buffers.
+if {$repair || $port_buffers || $slew_drivers} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $report_dir/fix.spef
+  read_spef $report_dir/fix.spef
+}
 set before [dict create]
 set before_nets [dict create]
 foreach inst [$block getInsts] {
@@ -150,10 +180,6 @@ if {$repair} {
     }
     dict set before_nets [$inst getName] $names
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $report_dir/fix.spef
-  read_spef $report_dir/fix.spef
   report_state before
   est::set_parasitics_src placement
   if {[info exists ::env(MAX_FANOUT)]} {
@@ -167,6 +193,160 @@ if {$repair} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   report_state repaired
+}
+
+# ----------------------------------------------------------------------------
+# Output port buffers beside their drivers
+# ----------------------------------------------------------------------------
+if {$port_buffers} {
+  set port_moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set buffer {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+        set output $iterm
+      }
+    }
+    if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]] || [$buffer isFixed]} {
+      continue
+    }
+    # Only a port that misses setup by FIX_PORT_SLACK ps (default 0) or more
+    # on the extracted parasitics.
+    set slack [get_property [get_pins [$buffer getName]/[[$output getMTerm] getName]] slack_max]
+    if {$slack >= $port_slack} {
+      continue
+    }
+    set input {}
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set driver {}
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$input getITerms]] != 2 || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set driver_box [$driver getBBox]
+    set buffer_box [$buffer getBBox]
+    set dx [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - ([$buffer_box xMin] + [$buffer_box xMax]) / 2)}]
+    set dy [expr {abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - ([$buffer_box yMin] + [$buffer_box yMax]) / 2)}]
+    # The port's own position: the buffer stays unless the way from the
+    # driver through it to the port is FIX_PORT_DETOUR times (default 1.5)
+    # the direct way.
+    set port_box [$bterm getBBox]
+    set px [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set py [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set bx [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
+    set by [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
+    set direct [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $px) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $py)}]
+    set through [expr {$dx + $dy + abs($bx - $px) + abs($by - $py)}]
+    if {$dx + $dy <= $port_span || $through <= $port_detour * $direct} {
+      continue
+    }
+    set place [free_place_near $buffer [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}] \
+                 [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}] 6]
+    if {[llength $place] == 0} {
+      puts "route fix: no free place beside [$driver getName] for [$buffer getName] ([$bterm getName])"
+      continue
+    }
+    puts [format "route fix: %s (%s) of %s moved %.2f um to %s, beside %s" [$buffer getName] \
+            [[$buffer getMaster] getName] [$bterm getName] [expr {($dx + $dy) / 1000.0}] \
+            [format "(%.3f, %.3f)" [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]] [$driver getName]]
+    $buffer setLocation {*}$place
+    incr port_moved
+  }
+  puts "route fix: $port_moved port buffers moved beside their drivers"
+}
+
+# ----------------------------------------------------------------------------
+# Stronger drivers at slew misses
+# ----------------------------------------------------------------------------
+# The instance of a pin named in the timer's report, whose names carry no
+# escapes where the database's do.
+proc find_report_iterm {name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "route fix: no instance for the pin $name of the slew report"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "route fix: no pin $name in the design"
+  }
+  return $iterm
+}
+
+if {$slew_drivers} {
+  set slew_report $report_dir/fix_slew_before.rpt
+  report_check_types -max_slew -violators > $slew_report
+  set f [open $slew_report]
+  set drivers [dict create]
+  set misses 0
+  foreach line [split [read $f] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    incr misses
+    set iterm [find_report_iterm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  close $f
+  set stronger 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind size fast vt]} {
+      puts "route fix: $name ($master) drives a slew miss and is kept"
+      continue
+    }
+    if {$size >= 6} {
+      continue
+    }
+    set target [expr {$kind eq "BUF" ? "BUFx6f_ASAP7_75t_$vt" : "INVx6_ASAP7_75t_$vt"}]
+    set new_master [[ord::get_db] findMaster $target]
+    if {$new_master eq "NULL"} {
+      error "route fix: no master $target"
+    }
+    lassign [$inst getLocation] x y
+    $inst swapMaster $new_master
+    set box [$inst getBBox]
+    set place [free_place_near $inst [expr {$x + [$box getDX] / 2}] [expr {$y + [$box getDY] / 2}] 2]
+    if {[llength $place] == 0} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      puts "route fix: no free place for $name as $target; kept as $master"
+      continue
+    }
+    $inst setLocation {*}$place
+    puts [format "route fix: %s %s to %s at (%.3f, %.3f)" $name $master $target \
+            [expr {[lindex $place 0] / 1000.0}] [expr {[lindex $place 1] / 1000.0}]]
+    incr stronger
+  }
+  puts "route fix: $misses slew misses, [dict size $drivers] drivers, $stronger made stronger"
 }
 
 # ----------------------------------------------------------------------------
@@ -420,6 +600,10 @@ if {$hold} {
   release_held_wires
 }
 puts "route fix: first round routed [dict size $nets] nets, [count_violations $report] violations"
+# The nets that this stage routes, for its check (flow/top/route_check.tcl).
+set f [open $report_dir/route_fix_routed.txt w]
+puts $f [join [dict keys $nets] \n]
+close $f
 
 check_placement -verbose
 global_connect

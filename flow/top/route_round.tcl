@@ -255,5 +255,9 @@ if {[llength $remaining] > 0 && [llength $remaining] >= [llength $previous]} {
   exit 4
 }
 
+# The nets that this round routed join the stage's list for its check.
+set f [open [file join [file dirname $report] route_fix_routed.txt] a]
+puts $f [join [dict keys $nets] \n]
+close $f
 global_connect
 write_db $::env(OUTPUT_DB)

@@ -55,7 +55,17 @@ its own: a trial on the engine routed to no router violation, but on that
 build one of the first route's two violations stays (an M3 spacing miss to
 a VDD via; the short went once the clock trunk there lost its double
 spacing), and with the repair 104 are left in the crowded west column (run
-19). Both levels were rebuilt from the committed files on a new machine in
+19). With that VDD via stack taken away, which the stage now does at a
+supply violation that two rounds leave in place, the run 16 top routes
+with no router violation, and its sign-off reads setup -268.7 ps on 73
+endpoints, output setup -296.7 ps on 44, hold -11.0 ps at FF on 20 and 56
+slew misses, with LVS and the IR drop passing (run 20). But the route
+fix's router does not hold its nets to the corner spacing rule against
+the held wires: a check of its nets with every wire regular again, now
+part of the stage, finds the two corner spacing misses that the
+sign-off's routing and DRC checks fail, and further rounds only move them
+(an M4 short after the fourth); the port register skew also rises to
+112.7 ps at SS against 62.5 ps. The build's top therefore stays run 14's. Both levels were rebuilt from the committed files on a new machine in
 run 18: the engine's route and its whole sign-off repeat run 14's figures,
 and the run 16 top repeats its global and detailed route passes. Every
 check that is not met stands in `signoff/pending` with its figure, and the
@@ -131,7 +141,9 @@ Every command runs from the project's root. The tests are run with
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
 | `make top-eco`         | the top's ECO on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
-| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair, its detailed route stopped after twelve passes, and the route fix with the other wires held, in up to `TOP_FIX_ROUNDS` rounds (not part of the build: one violation stays, run 19) |
+| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair, its detailed route stopped after twelve passes, and the route fix with the other wires held, in up to `TOP_FIX_ROUNDS` rounds, and its check (not part of the build: no router violation, but the check finds two corner spacing misses, run 20) |
+| `make TOP_FIX_CHECK_ROUNDS=1 ...` | the route fix also routes what its check finds, in further rounds (an M4 short left on the run 16 top, run 20) |
+| `make TOP_FIX_PORT_BUFFERS=1 TOP_FIX_SLEW_DRIVERS=1 ...` | the route fix also moves the buffers of output ports that miss setup beside their drivers, and gives the drivers of slew misses stronger masters (the check finds 342 and 2,911 violations on the run 16 top, run 20) |
 | `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19) |
 | `make TOP_RUN16=1 top-eco` | that top's ECO, which also moves the cell at each violation of its first route, and the route after it (145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
