@@ -101,7 +101,34 @@ the M3 one (M3.S.6, corner-to-corner spacing, 20 nm) in its windows.
 
 The scan shift simulation (27 chains, 3,606 shift cycles), the four-state
 simulation and the gate-level BIST (2,577 cycles, 66 macros) passed on
-this layout's netlist.
+this layout's netlist. Flat timing (``make flat-timing-flow``: both
+levels' netlists with the flow's SPEFs in one session a mode and corner)
+reads setup -290.3 ps at SS (108 endpoints, 2.95 ns), -111.7 ps at TT (4)
+and -14.0 ps at FF (2), and hold -29.3 ps at SS (610), -27.7 ps at TT
+(257) and -27.3 ps at FF (381); on run 14's layout it read setup -570.9
+ps (262) and hold -47.0, -41.7 and -44.9 ps (2,249, 2,642 and 3,071).
+
+Clock arrivals at the registers of this layout (SS, func mode, the flow's
+SPEF, by group; the sign-off's mean of the port registers is 676.9 ps):
+
+.. table:: Register clock arrivals at SS, ps
+
+   ========================================== ====== ====== ====== ======
+   Group                                      Count  Mean   Min    Max
+   ========================================== ====== ====== ====== ======
+   ``u_count_merge.g_receive[*].u_fifo``       2,232  725.4  604.4  823.9
+   ``u_count_merge.g_column[*].u_node``          554  714.4  636.1  794.1
+   ``g_engine[*].u_coef_fifo.g_entry[*]``      1,536  755     690    831
+   ``u_fetch_arbiter.g_slot[*]``                 522  645.9  638.4  655.1
+   ``u_fetch_arbiter.g_engine[*]``               300  729.0  720.7  738.3
+   ``g_spine[*].u_stage``                        369  723.6  696.6  796.0
+   ========================================== ====== ====== ====== ======
+
+The count merge's receive FIFOs, which take the engines' count outputs,
+spread over 220 ps by themselves, and the slot registers that the two
+lifted gates clock sit 70 to 80 ps before the rest: the port skew miss
+comes from the builder's tree below the receive FIFOs' gates as much as
+from the lift. This was read, not changed.
 
 The route check
 ===============
@@ -129,14 +156,26 @@ Rounds driven by the check (``TOP_FIX_CHECK_ROUNDS=1``, in
 - round 5 (2 nets): 10 left, no progress; the stage kept round 4's
   database, with the short.
 
+A round on the check's two misses with the 291 nets within 1 um of them
+free to move but not held (``ROUND_WINDOW=1.0``, eight threads) went 663,
+616, 612 after its first passes and was stopped.
+
 So the rounds after the check are off by default: the check's findings
 stay in ``reports-route/route_check_<round>.rpt`` and in the make output.
+(These rounds ran under the rule as it stood then, which always went on
+after the check; ``TOP_FIX_CHECK_ROUNDS=1`` gives that rule now.) The
+committed stage, run again from the same first route in a folder of its
+own, wrote a database identical byte for byte to the one signed off here,
+with the same check report, in 14 minutes on seven threads.
 
 A route of the whole layout in the router's normal mode, with no net held
 and no net freed (to let its own search and repair take the two corner
 misses), stopped at 10% of its first pass on a scan enable pin of the
 coefficient FIFO without an access point (DRT-1231,
 ``g_engine[0].u_coef_fifo.g_entry[3].entry_q[18]/SE``), as in run 17.
+With that pin's net freed, it counted 123 violations at 60% of its first
+pass (13 minutes on seven threads) and stopped on the next such pin
+(``u_config_decoder.tile_address_low_q[16]/SE``); it was not run further.
 
 Timing changes on the routed layout
 ===================================
@@ -214,4 +253,5 @@ Commands
   TOP_FIX_THREADS=4 TOP_FIX_CHECK_ROUNDS=1 build/top-c/11_route_fix.odb``
   (with a link to ``build/top/10_route.odb``), and the same with
   ``TOP_FIX_PORT_BUFFERS=1`` and ``TOP_FIX_SLEW_DRIVERS=1`` in folders of
-  their own.
+  their own; ``make flat-timing-flow``; the same stage in
+  ``build/top-v`` with the defaults, for the repeat.

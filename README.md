@@ -158,4 +158,5 @@ at commit f5b8503 at low priority beside a 14-thread detailed route, and
 17 min 59 s at commit c4e4c6c at low priority beside a 14-thread one, and
 14 min 58 s at commit 337e3f0 at low priority beside an 8-thread one on a
 new machine, and 15 min 20 s at commit 236ef39 at low priority beside
-6-thread route rounds.
+6-thread route rounds, and 16 min 8 s at commit 73d9e17 at low priority
+beside a 7-thread route fix and flat timing.
