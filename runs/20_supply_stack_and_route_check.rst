@@ -74,6 +74,12 @@ clock trunk without its double spacing and the stack taken away (34, 21,
 picture followed. The route's report was clean, so the layout went to
 sign-off.
 
+.. figure:: cdec_top_run20_routed.png
+
+   The run 16 top after the route fix (``make TOP_RUN16=1``, drawn by
+   ``flow/common/layout_picture.py`` before fill): six engines in two rows,
+   the spine between them and the west column.
+
 Sign-off of the routed layout
 =============================
 
