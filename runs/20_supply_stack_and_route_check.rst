@@ -74,11 +74,13 @@ clock trunk without its double spacing and the stack taken away (34, 21,
 picture followed. The route's report was clean, so the layout went to
 sign-off.
 
-.. figure:: cdec_top_run20_routed.png
+.. figure:: cdec_top_run16_global_route.png
 
-   The run 16 top after the route fix (``make TOP_RUN16=1``, drawn by
-   ``flow/common/layout_picture.py`` before fill): six engines in two rows,
-   the spine between them and the west column.
+   The run 16 top (``make TOP_RUN16=1``, drawn by
+   ``flow/common/layout_picture.py``): six engines in two rows, the spine
+   between them and the west column. The picture of the layout after the
+   route fix is the same image, byte for byte, since the route fix moves
+   no cell and the picture draws cells.
 
 Sign-off of the routed layout
 =============================
