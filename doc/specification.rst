@@ -558,7 +558,8 @@ constraints read again so that the port budgets count from the registers'
 mean arrival, and with 10 ps of hold margin for flat timing across the
 levels.
 
-Two causes of the top's misses are known and not yet built in (run 16).
+Two causes of the top's misses were found in run 16 and are built in
+since run 21.
 The top's clock nets route on M2 to M4, and on M5 the estimate put the
 top's registers 30 to 77 ps early at FF, so hold that the repair met
 failed by 23 ps once routed. The AXI read data registers sit below two
@@ -571,11 +572,12 @@ tree by two drivers, with the clock estimate on M2 to M4 and a repair of
 slew and setup on the global route, took the global route from 35 rounds
 and -819.0 ps of setup to 18 rounds and -367.7 ps; that build's detailed
 route held two violations for 17 passes and was stopped (``TOP_RUN16`` in
-``flow/stages.mk``). Mended on the routed layout, the build signs off
-setup -268.7 ps and hold -11.0 ps at FF, but its port registers spread
-112.7 ps from their mean at SS against 62.5 ps, and two corner spacing
-misses are left in the west column (run 20), so it is not yet the
-build's top.
+``flow/stages.mk``). Mended on the routed layout, with the clock trunk at
+that short routed at the normal spacing and the VDD via stack at the
+other taken away, the build routes clean and signs off setup -267.8 ps
+and hold -11.0 ps at FF (run 14's layout: -570.9 and -23.4 ps), but its
+port registers spread 112.7 ps from their mean at SS against 62.5 ps,
+where run 14's spread 61.9 ps (run 21).
 
 8. Modes, reset and test
 ========================

@@ -257,13 +257,15 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # global route has no overflow (run 13), and the detailed route runs to
 # the end.
 #
-# TOP_RUN16 = 1 builds the top with the clock stage and global route of run
-# 16, which are not part of the build yet: their global route met the
-# crowding of the west column (18 rounds, setup -367.7 ps on the route's
-# parasitics, against 35 rounds and -819.0 ps), but their detailed route
-# held 2 violations from its twelfth pass to its 28th and was stopped; run
-# 17 ended it after twelve passes with the two violations left (a short on
-# M2 and an M3 spacing miss to a power via). The settings are:
+# TOP_RUN16 = 1 (the default since run 21) builds the top with the clock
+# stage and global route of run 16: their global route met the crowding of
+# the west column (18 rounds, setup -367.7 ps on the route's parasitics,
+# against 35 rounds and -819.0 ps), and their detailed route holds 2
+# violations from its twelfth pass (a short on M2 and an M3 spacing miss to
+# a power via), which the route fix mends (runs 19 to 21). Signed off, this
+# top reads setup -267.8 ps and hold -11.0 ps against run 14's -570.9 and
+# -23.4 ps, but its port registers spread 112.7 ps against 61.9 (run 21).
+# TOP_RUN16 = 0 builds run 14's top. The settings are:
 #
 # - CLOCK_WIRE_RC: the top's clock nets were routed on M2 to M4 (8.6, 6.5
 #   and 7.1 mm in run 14, 1.2 mm above), not on the M5 that the estimate
@@ -285,7 +287,7 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 # - GRT_SETUP_REPAIR, GRT_ALLOW_OVERFLOW: slew and setup are repaired once
 #   more on the global route, and the route keeps going with any overflow
 #   that its rounds leave.
-TOP_RUN16         ?= 0
+TOP_RUN16         ?= 1
 TOP_EARLY_GATE_LIFTS ?= 2
 TOP_CLOCK_WIRE_RC  = 3.51e-02 1.77e-01
 TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1 \
@@ -377,10 +379,18 @@ TOP_FIX_PERSIST_ACTION ?= unstack
 TOP_FIX_PORT_BUFFERS   ?= 0
 TOP_FIX_SLEW_DRIVERS   ?= 0
 TOP_FIX_CHECK_ROUNDS   ?= 0
+# The first round already routes a clock trunk that a violation names
+# without its double spacing (FIX_DROP_NDR in flow/top/route_fix.tcl). On
+# the run 16 top the trunk then passes _32150_/B at the normal spacing and
+# the first round leaves only the supply spacing miss, so no other net is
+# routed again, and the check finds nothing (run 21). Dropped only in
+# round 2, the trunk's first-round route had pushed net2591 aside, and
+# that net's new route left the two corner spacing misses (run 20).
+TOP_FIX_DROP_NDR       ?= 1
 TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt \
               FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR) \
               ROUND_PERSIST_ACTION=$(TOP_FIX_PERSIST_ACTION) FIX_PORT_BUFFERS=$(TOP_FIX_PORT_BUFFERS) \
-              FIX_SLEW_DRIVERS=$(TOP_FIX_SLEW_DRIVERS)
+              FIX_SLEW_DRIVERS=$(TOP_FIX_SLEW_DRIVERS) FIX_DROP_NDR=$(TOP_FIX_DROP_NDR)
 
 $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/top/route_round.tcl flow/top/route_check.tcl \
                              flow/common/route_violations.tcl flow/common/hold_wires.tcl

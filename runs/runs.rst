@@ -64,6 +64,8 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    20  top, check-driven rounds       detail route -        -        -     -        1    M4 short after round 4; off by default
    20  top, port buffers moved        detail route -        -        -     -        342  8 buffers; found by the check
    20  top, and slew drivers          detail route -        -        -     -        2911 25 drivers stronger; found by the check
+   21  top, trunk rule dropped first  detail route -        -        -     -        0    3 nets in all; the check finds none
+   21  top, run 16 top in the build   sign-off     -297.6   -3,212   -11.0 -        0    29,695 cells; port skew 112.7 ps (fails)
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -130,3 +132,7 @@ The records are:
   that layout's sign-off (two corner spacing misses, port skew), the check
   after the route fix that finds what its held-wire mode hides, and the
   port buffer and slew driver changes on the routed layout.
+- ``21_run16_top_in_the_build.rst``: the run 16 top routed with no
+  violation once the clock trunk loses its double spacing in the route
+  fix's first round, its sign-off and own checks, and the switch of the
+  build's top to it.

@@ -352,12 +352,21 @@ if {$slew_drivers} {
 # ----------------------------------------------------------------------------
 # Cells at the first route's violations
 # ----------------------------------------------------------------------------
+# FIX_DROP_NDR = 1: a net (a clock trunk) that a violation of the first route names
+# loses its non-default rule already in this first round, as later rounds
+# do (ROUND_DROP_NDR in flow/top/route_round.tcl).
+set drop_ndr [expr {[info exists ::env(FIX_DROP_NDR)] && $::env(FIX_DROP_NDR)}]
 foreach violation $violations {
   if {$neighbours} {
     lappend boxes [list {*}[dict get $violation box] 4]
   }
   foreach name [dict get $violation nets] {
-    add_net [$block findNet $name]
+    set net [$block findNet $name]
+    add_net $net
+    if {$drop_ndr && $net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      puts "route fix: $name routes without its non-default rule [[$net getNonDefaultRule] getName]"
+      $net setNonDefaultRule NULL
+    }
   }
   if {$move_cells} {
     move_cell_at $violation

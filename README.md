@@ -24,48 +24,27 @@ The block is **not signed off**. The RTL is frozen at commit 6e4b02a, and
 both levels are built at the outline frozen for the limits: 172.8 x 127.44
 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
 (specification, section 11). The committed stages take both levels from
-synthesis to GDS (run 14). The engine **signs off**: its whole `signoff`
-run gives SIGNOFF PASS. The top routes with no violation and passes LVS,
-DRC, its clock checks and the IR drop on both rails (bump feed of run 15),
-but misses setup on nets that the router detoured through the crowded west
-column, hold by up to 23 ps at FF, and the slew limit on those nets. An
-ECO stage that repairs the routed top on its extracted parasitics met
-setup and hold on its estimates, but the detailed route of the repaired
-layout did not converge, so it is not part of the build (run 15). The
-detours come from about 1,300 hold buffers on `axi_rdata` beside the AXI
-ports, which the fetch arbiter's late-clocked read data registers call
-for, and the hold misses from a clock wire estimate on M5 where the top's
-clock routes on M2 to M4 (run 16). A build that moves those registers'
-clock gates up the tree, estimates the clock on M2 to M4 and repairs once
-more on the global route (`make TOP_RUN16=1`) took the global route from
--819.0 to -367.7 ps of setup. Routed to its end, that build reads setup
--283.2 ps on 99 endpoints and hold -10.4 ps on 25 on its extracted
-parasitics (run 14: -570.9 ps on 765 and -30.6 ps on 1,159), but its
-detailed route leaves two violations in the west column, one of them a
-short, and the ECO that repairs it and routes it again stood at 145
-violations after 20 passes (run 17), so it is not part of the build yet. A
-route fix stage that mends a route's last violations with the other wires
-kept is now part of the build (it passes a clean route unchanged); on that
-build's two violations its route counted 4,868 violations across the die
-after its first pass and 87 after nine, when it was stopped (run 18). The
-stage now holds every other routed net as a special net, which the router
-leaves alone, routes only the nets at the violations and the changed
-cells' nets, and mends what is left in later rounds, each in a session of
-its own: a trial on the engine routed to no router violation, but on that
-build one of the first route's two violations stays (an M3 spacing miss to
-a VDD via; the short went once the clock trunk there lost its double
-spacing), and with the repair 104 are left in the crowded west column (run
-19). With that VDD via stack taken away, which the stage now does at a
-supply violation that two rounds leave in place, the run 16 top routes
-with no router violation, and its sign-off reads setup -268.7 ps on 73
-endpoints, output setup -296.7 ps on 44, hold -11.0 ps at FF on 20 and 56
-slew misses, with LVS and the IR drop passing (run 20). But the route
-fix's router does not hold its nets to the corner spacing rule against
-the held wires: a check of its nets with every wire regular again, now
-part of the stage, finds the two corner spacing misses that the
-sign-off's routing and DRC checks fail, and further rounds only move them
-(an M4 short after the fourth); the port register skew also rises to
-112.7 ps at SS against 62.5 ps. The build's top therefore stays run 14's. Both levels were rebuilt from the committed files on a new machine in
+synthesis to GDS. The engine **signs off**: its whole `signoff` run gives
+SIGNOFF PASS (runs 14 and 18). The top is built as run 16 set out and
+run 21 completed: the fetch arbiter's slot clock gates sit two drivers up
+the tree, so that `axi_rdata` needs half the hold buffers in the crowded
+west column, the clock wires are estimated on the M2 to M4 that they use,
+slew and setup are repaired once more on the global route, and a route
+fix mends the two violations that the detailed route leaves, with every
+other wire held, the clock trunk there at the normal spacing and the VDD
+via stack at the other taken away. Its sign-off passes routing, LVS, the
+IR drop (VDD 1.01%, VSS 1.30%) and DRC (on the deck's 303 of 1,512
+windows), and reads setup -267.8 ps
+at SS on 74 endpoints, output setup -297.6 ps on 45 (engine 0's
+coefficient outputs), hold -11.0 ps at FF on 20 and slew over the limit
+at 56 pins, all on the pending list, and fails the port register skew
+(112.7 ps at SS against 62.5 ps), which now has a pending row too (run
+21). Run 14's top, which `make TOP_RUN16=0` still builds, passed the port
+skew at 61.9 ps but missed setup by 570.9 ps on 241 endpoints and hold by
+23.4 ps on 839. The route fix holds the other wires while it routes, and
+its router then misses the corner spacing rule against them; a check of
+its nets with every wire regular again is part of the stage (run 20).
+Both levels were rebuilt from the committed files on a new machine in
 run 18: the engine's route and its whole sign-off repeat run 14's figures,
 and the run 16 top repeats its global and detailed route passes. Every
 check that is not met stands in `signoff/pending` with its figure, and the
@@ -74,36 +53,35 @@ own checks in the same file under keys without a colon.
 The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
 figures come from `signoff run` sessions of both levels on the layouts
-that the committed stages build (run 14; the top's sign-off ran again in
-run 15 with the new bump feed), and the own checks ran on the same
-layouts. Power and IR drop rest on the SRAM macros' typical view and
+that the committed stages build (the engine's of run 14, repeated in run
+18; the top's of run 21), and the own checks ran on the same layouts. Power and IR drop rest on the SRAM macros' typical view and
 are estimates.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
 | Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
-| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14                  |
+| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 21              |
 | Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
 | Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
-| Top setup and hold, all modes          | no violation          | not met: setup -570.9 ps (241 endpoints), output -45.2 ps (8), hold -23.4 ps at FF (839) | 14 |
-| Flat timing, both levels               | no violation          | not met: setup -570.9 ps (SS, 262), hold -47.0 ps (SS, 2,249) and -44.9 ps (FF, 3,071); no loaded driver without parasitics | 14                  |
-| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; DRC and LVS pass at both levels (top DRC on 303 of 1,512 windows) | 14, 15 |
+| Top setup and hold, all modes          | no violation          | not met: setup -267.8 ps (74 endpoints), output -297.6 ps (45), hold -11.0 ps at FF (20) | 21 |
+| Flat timing, both levels               | no violation          | not met: setup -290.3 ps (SS, 109), hold -29.3 ps (SS, 610) and -27.3 ps (FF, 381); no loaded driver without parasitics | 21                  |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 21 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
 | Engine port register spread, SS        | 30 ps of the mean     | 38.1 ps (own check); sign-off's port skew passes (38.1 ps) | 14        |
-| Top registers against engine registers | 30 ps                 | 111.6 ps at FF, 95.3 ps at SS (own check; run 13: 179.4); sign-off's port skew passes (61.9 ps against 62.5) | 14 |
-| Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 44.8 ps top                | 14                  |
-| SLVT share                             | at most 25%           | 5.5% (engine), 6.6% (top)                                 | 14                  |
-| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 15       |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14 |
+| Top registers against engine registers | 30 ps                 | not met: 176.3 ps at SS (own check; run 14: 111.6 ps at FF); sign-off's port skew fails (112.7 ps against 62.5; run 14: 61.9) | 21 |
+| Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 50.5 ps top                | 14, 21              |
+| SLVT share                             | at most 25%           | 5.5% (engine), 6.7% (top)                                 | 14, 21              |
+| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 21       |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 21 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
-| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14                  |
+| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 21              |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 43,480 routed (about 9,000 hold buffers) | 03, 14 |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 29,459 routed         | 01, 14              |
-| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14                 |
-| Power, workload                        | report                | 60.3 mW engine, 366.2 mW block (estimates)  | 14                 |
+| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 29,695 routed         | 01, 21              |
+| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14, 21             |
+| Power, workload                        | report                | 60.3 mW engine, 366.4 mW block (estimates)  | 14, 21             |
 
 ## Tools
 
@@ -140,12 +118,12 @@ Every command runs from the project's root. The tests are run with
 | `make ci-flow`         | engine through global placement with its checks, top netlist  |
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
-| `make top-eco`         | the top's ECO on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
-| `make TOP_RUN16=1 views` | the top with run 16's clock stage and global route repair, its detailed route stopped after twelve passes, and the route fix with the other wires held, in up to `TOP_FIX_ROUNDS` rounds, and its check (not part of the build: no router violation, but the check finds two corner spacing misses, run 20) |
+| `make TOP_RUN16=0 top-eco` | the ECO of run 14's top on its routed layout and the route after it (not part of the build: its route did not converge, run 15) |
+| `make TOP_RUN16=0 views` | run 14's top: the slot clock gates in place, the clock estimated on M5, no repair on the global route, the detailed route to its end (its route fix passes it unchanged) |
 | `make TOP_FIX_CHECK_ROUNDS=1 ...` | the route fix also routes what its check finds, in further rounds (an M4 short left on the run 16 top, run 20) |
 | `make TOP_FIX_PORT_BUFFERS=1 TOP_FIX_SLEW_DRIVERS=1 ...` | the route fix also moves the buffers of output ports that miss setup beside their drivers, and gives the drivers of slew misses stronger masters (the check finds 342 and 2,911 violations on the run 16 top, run 20) |
 | `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19) |
-| `make TOP_RUN16=1 top-eco` | that top's ECO, which also moves the cell at each violation of its first route, and the route after it (145 violations after 20 passes, run 17) |
+| `make top-eco` | the top's ECO, which also moves the cell at each violation of its first route, and the route after it (not part of the build: 145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
 
