@@ -60,8 +60,10 @@ differ carry no failing path. Routing and LVS pass, with no router
 violation at the sign-off's check; capacitance has no miss (run 14's
 layout had two). ``clocks`` fails on the port register skew, as in run 20;
 ``signoff/pending`` has a row for it now, beside new ``slack`` and
-``electrical`` rows with this layout's figures, so that the verdict of a
-run with the new file reads those three as open.
+``electrical`` rows with this layout's figures, and a run of those three checks with the new file
+(``--only slack,clocks,electrical --out build/signoff/top-pending-check``)
+read all three as open: with DRC passing in its own run, every check that
+this layout misses is now on the pending list.
 
 Own checks on this layout:
 
