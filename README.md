@@ -137,4 +137,5 @@ at commit f5b8503 at low priority beside a 14-thread detailed route, and
 14 min 58 s at commit 337e3f0 at low priority beside an 8-thread one on a
 new machine, and 15 min 20 s at commit 236ef39 at low priority beside
 6-thread route rounds, and 16 min 8 s at commit 73d9e17 at low priority
-beside a 7-thread route fix and flat timing.
+beside a 7-thread route fix and flat timing, and 15 min 42 s at commit
+0531447 at low priority beside an 8-thread sign-off run of three checks.
