@@ -197,11 +197,19 @@ TOP_M7_STRAPS   = 4.044 0.544 0.544 4.86
 # their tracks and M2, which the cells' pins crowd, keeps 70%.
 TOP_ROUTE_ADJUSTMENT = M2 0.3 M3-M6 0.15 M7 0.0
 
+# TOP_COEF_BUFFERS_FIRST = 1 buffers the ports before global placement and
+# holds the coefficient port buffers in the spine while the placer runs
+# (flow/top/global_place.tcl); TOP_INPUT_BUFFER_CELL names the input ports'
+# buffer cell (empty: the smallest).
+TOP_COEF_BUFFERS_FIRST ?= 0
+TOP_INPUT_BUFFER_CELL  ?=
+
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
           BLOCK_LEFS=$(ENGINE_DIR)/cdec_engine.lef BLOCK_LIBS_SLOW=$(ENGINE_DIR)/cdec_engine_slow.lib \
           TOP_WEST_COLUMN=$(TOP_WEST_COLUMN) TOP_SPINE=$(TOP_SPINE) TOP_CHANNEL=$(TOP_CHANNEL) \
           PLACE_DENSITY=$(TOP_DENSITY) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)'
+          TOP_M7_STRAPS='$(TOP_M7_STRAPS)' ROUTE_ADJUSTMENT='$(TOP_ROUTE_ADJUSTMENT)' \
+          COEF_BUFFERS_FIRST=$(TOP_COEF_BUFFERS_FIRST) INPUT_BUFFER_CELL=$(TOP_INPUT_BUFFER_CELL)
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(ENGINE_VIEWS) flow/top/floorplan.tcl $(COMMON_TCL)
 	$(call run_stage,$(TOP_ENV),flow/top/floorplan.tcl)
@@ -288,6 +296,13 @@ $(TOP_DIR)/cdec_top_placed.png: $(TOP_DIR)/6_detail_place.odb flow/common/layout
 #   more on the global route, and the route keeps going with any overflow
 #   that its rounds leave.
 TOP_RUN16         ?= 1
+# TOP_HOLD_MARGIN: the hold margin in ps of the clock stage's and the
+# global route stage's repairs.
+TOP_HOLD_MARGIN   ?= 10
+# TOP_PORT_BALANCE: the window in ps at SS within which the clock stage
+# brings the port registers' groups (flow/common/cts.tcl); 0 leaves the
+# tree as built.
+TOP_PORT_BALANCE  ?= 0
 TOP_EARLY_GATE_LIFTS ?= 2
 TOP_CLOCK_WIRE_RC  = 3.51e-02 1.77e-01
 TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1 \
@@ -295,8 +310,8 @@ TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1
                      GRT_SETUP_REPAIR=1 GRT_ALLOW_OVERFLOW=1
 
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
-                CORNERS='slow fast' HOLD_MARGIN=10 CTS_LEAF_SPAN=45 \
-                ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 \
+                CORNERS='slow fast' HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_LEAF_SPAN=45 \
+                ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 CTS_PORT_BALANCE=$(TOP_PORT_BALANCE) \
                 SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
                 REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 GRT_ITERATIONS=60 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route \
                 $(if $(filter 1,$(TOP_RUN16)),$(TOP_RUN16_ENV))
@@ -370,6 +385,8 @@ TOP_FIX_ATTEMPTS ?= 8
 TOP_FIX_ROUNDS   ?= 6
 TOP_FIX_THREADS  ?= 7
 TOP_FIX_REPAIR   ?= 0
+# The repairs that TOP_FIX_REPAIR = 1 makes: design, setup and hold.
+TOP_FIX_REPAIR_STEPS ?= design setup hold
 # A violation that two rounds leave at the same place against a supply via
 # stack loses that stack (ROUND_PERSIST_ACTION in flow/top/route_round.tcl):
 # on the run 16 top the M3 spacing miss of _16662_ at a VDD stack beside
@@ -388,7 +405,7 @@ TOP_FIX_CHECK_ROUNDS   ?= 0
 # that net's new route left the two corner spacing misses (run 20).
 TOP_FIX_DROP_NDR       ?= 1
 TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/reports-route/route_drc.rpt \
-              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR) \
+              FIX_NET_FILE=$(TOP_DIR)/route_fix_nets.txt FIX_REPAIR=$(TOP_FIX_REPAIR) FIX_REPAIR_STEPS='$(TOP_FIX_REPAIR_STEPS)' \
               ROUND_PERSIST_ACTION=$(TOP_FIX_PERSIST_ACTION) FIX_PORT_BUFFERS=$(TOP_FIX_PORT_BUFFERS) \
               FIX_SLEW_DRIVERS=$(TOP_FIX_SLEW_DRIVERS) FIX_DROP_NDR=$(TOP_FIX_DROP_NDR)
 

@@ -593,6 +593,21 @@ if {[info exists ::env(SCAN_REORDER_FILE)]} {
 
   set step $::env(SCAN_ORDER_STEP)
   set moved 0
+  set end_at_mean [expr {[info exists ::env(CTS_PORT_BALANCE)] && $::env(CTS_PORT_BALANCE) > 0}]
+  if {$end_at_mean} {
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[is_register $inst]} {
+        set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+        if {$arrival ne ""} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      }
+    }
+    set register_mean [expr {$total / $count}]
+  }
   set new_chains {}
   foreach chain $chain_list {
     set insts {}
@@ -704,6 +719,31 @@ if {[info exists ::env(SCAN_REORDER_FILE)]} {
           lappend order $inst
           set here [box_centre [$inst getBBox]]
         }
+      }
+    }
+
+    # The last flop of a chain that ends at test_scan_out is a port
+    # register, and ordered by arrival it is the chain's earliest: in run
+    # 21 a receive FIFO flop 119 ps before the mean at SS. With the port
+    # balance on, the flop nearest the registers' mean arrival ends the
+    # chain instead, and the hold repair pads the one scan path into it.
+    if {$end_at_mean && $lockup eq "NULL"} {
+      set best_index -1
+      set best_off -1
+      set index 0
+      foreach inst $order {
+        if {![string match SDFL* [[$inst getMaster] getName]]} {
+          set off [expr {abs([get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] - $register_mean)}]
+          if {$best_off < 0 || $off < $best_off} {
+            set best_off $off
+            set best_index $index
+          }
+        }
+        incr index
+      }
+      if {$best_index >= 0} {
+        set inst [lindex $order $best_index]
+        set order [concat [lreplace $order $best_index $best_index] [list $inst]]
       }
     }
 
@@ -856,9 +896,312 @@ if {[info exists ::env(CTS_EARLY_GATES)]} {
   puts "cts: [llength $gates] early clock gates moved up by $lifts drivers in all"
 }
 
+# ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+# Sign-off holds every register on a port path within 5% of the period
+# (62.5 ps) of the mean clock arrival at every corner. At the top the
+# builder's tree left them from 86 ps before to 107 ps after it at SS (run
+# 21, the flow's parasitics): the slot registers, whose gates moved up, 78
+# ps early; engine 0's coefficient FIFO entries, at the far end of the
+# gated tree, up to 97 ps late; and the scan chains' last flops, which feed
+# test_scan_out, 119 ps early where a chain ends in a receive FIFO. With
+# CTS_PORT_BALANCE set to a window in ps, each group of port registers
+# whose mean lies outside the window at the slow corner is moved, in up to
+# eight rounds on the placement estimate:
+#
+# - a group below one clock gate, or one leaf buffer, that is mostly port
+#   registers moves as a whole: late, the gate's or buffer's clock pin
+#   joins the input net of its driver (one driver's delay earlier, up to
+#   the trunk); early, delay buffers (CTS_CHAIN_STEP ps each) go ahead of
+#   it until it lies inside the window;
+# - a port register alone among other registers moves by itself, the same
+#   way, at its own clock pin.
+#
+# The mean and the arrivals are the constraints' own measure
+# (mean_clock_arrival, the middle of the early and late arrival). Early
+# groups stop just inside the window rather than at the mean, because the
+# slot registers' early clock is what keeps the AXI read data's hold
+# buffers few (run 16).
+proc port_path_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {core_clk core_rst_n test_mode test_scan_en}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  # Inputs forward through logic to a register's data pin; the scan input
+  # is left out, since the scan enable is held in the functional modes.
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lreplace $forward end end]
+    if {[dict exists $seen f[$net getId]]} {
+      continue
+    }
+    dict set seen f[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set found [$inst getName] $inst
+        }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend forward [$out getNet]
+        }
+      }
+    }
+  }
+  # Outputs backward through logic to the registers that launch them.
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lreplace $backward end end]
+    if {[dict exists $seen b[$net getId]]} {
+      continue
+    }
+    dict set seen b[$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL" && ![$input isClocked]} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+if {[info exists ::env(CTS_PORT_BALANCE)] && $::env(CTS_PORT_BALANCE) > 0} {
+  set window $::env(CTS_PORT_BALANCE)
+  set step $::env(CTS_CHAIN_STEP)
+
+  proc clock_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        return [$other getInst]
+      }
+    }
+    return ""
+  }
+
+  # The clock gate above a register, or else its leaf buffer.
+  proc clock_head {inst} {
+    set iterm [$inst findITerm CLK]
+    set leaf [clock_driver $iterm]
+    set driver $leaf
+    for {set level 0} {$level < 12 && $driver ne ""} {incr level} {
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+      if {![is_repeater $driver]} {
+        break
+      }
+      set driver [clock_driver [$driver findITerm A]]
+    }
+    return $leaf
+  }
+
+  proc head_clock_iterm {head} {
+    if {[string match ICG* [[$head getMaster] getName]]} {
+      return [$head findITerm CLK]
+    }
+    return [$head findITerm A]
+  }
+
+  proc registers_below {head} {
+    set count 0
+    set nets [list [[$head findITerm [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lreplace $nets end end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          incr count
+        } elseif {[is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return $count
+  }
+
+  proc slow_arrival {inst pin} {
+    set found [::clock_arrival::at_vertex [lindex [[get_pins "[$inst getName]/$pin"] vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $found core_clk slow]]
+  }
+
+  # One driver earlier: the clock pin joins its driver's input net, unless
+  # that is the port's net or a trunk buffer's.
+  proc lift_clock_pin {iterm} {
+    set driver [clock_driver $iterm]
+    if {$driver eq "" || ![is_repeater $driver] || [string match clktrunk* [$driver getName]]} {
+      return 0
+    }
+    set up_net [[$driver findITerm A] getNet]
+    if {[llength [$up_net getBTerms]]} {
+      return 0
+    }
+    $iterm disconnect
+    $iterm connect $up_net
+    return 1
+  }
+
+  proc delay_clock_pin {iterm count} {
+    set net [$iterm getNet]
+    lassign [box_centre [[$iterm getInst] getBBox]] x y
+    for {set k 0} {$k < $count} {incr k} {
+      set net [add_clock_buffer "portbal_$::portbal_index" BUFx2_ASAP7_75t_L $net [microns $x] [microns $y]]
+      incr ::portbal_index
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  set ::portbal_index 0
+  set port_registers [port_path_registers]
+  set moves 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
+    set groups [dict create]
+    set worst 0.0
+    set outside 0
+    foreach inst $port_registers {
+      set arrival [slow_arrival $inst CLK]
+      set off [expr {$arrival - $mean}]
+      if {abs($off) > abs($worst)} {
+        set worst $off
+      }
+      if {abs($off) > $window} {
+        incr outside
+      }
+      set head [clock_head $inst]
+      if {$head ne ""} {
+        dict lappend groups $head [list $inst $off]
+      }
+    }
+    puts [format "cts: port balance round %d, mean %.1f ps at SS, %d port registers, %d outside %.0f ps, worst %+.1f ps" \
+      $round $mean [llength $port_registers] $outside $window $worst]
+    if {!$outside} {
+      break
+    }
+    set round_moves 0
+    dict for {head members} $groups {
+      set total 0.0
+      foreach member $members {
+        set total [expr {$total + [lindex $member 1]}]
+      }
+      set group_off [expr {$total / [llength $members]}]
+      if {2 * [llength $members] >= [registers_below $head]} {
+        set targets [list [list [head_clock_iterm $head] $group_off [$head getName]]]
+      } else {
+        set targets [lmap member $members {
+          lassign $member inst off
+          list [$inst findITerm CLK] $off [$inst getName]
+        }]
+      }
+      foreach target $targets {
+        lassign $target iterm off name
+        if {$off > $window} {
+          # Up as many drivers as the arrivals before the move say, without
+          # passing the window's early half.
+          set here [slow_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+          set driver [clock_driver $iterm]
+          set levels 0
+          set expected $off
+          while {$driver ne "" && [is_repeater $driver] && ![string match clktrunk* [$driver getName]]} {
+            set up_net [[$driver findITerm A] getNet]
+            if {[llength [$up_net getBTerms]]} {
+              break
+            }
+            set next_off [expr {$off - ($here - [slow_arrival $driver A])}]
+            if {$levels && $next_off < -$window / 2.0} {
+              break
+            }
+            incr levels
+            set expected $next_off
+            if {$expected <= $window / 2.0} {
+              break
+            }
+            set driver [clock_driver [$driver findITerm A]]
+          }
+          set lifted 0
+          for {set k 0} {$k < $levels} {incr k} {
+            incr lifted [lift_clock_pin $iterm]
+          }
+          if {$lifted} {
+            puts [format "cts: port balance, %s %+.1f ps, %d drivers up, %+.1f ps expected" $name $off $lifted $expected]
+            incr round_moves
+          }
+        } elseif {$off < -$window} {
+          set count [expr {int(ceil((-$off - $window) / $step))}]
+          delay_clock_pin $iterm $count
+          puts [format "cts: port balance, %s %+.1f ps, %d delay buffers ahead" $name $off $count]
+          incr round_moves
+        }
+      }
+    }
+    incr moves $round_moves
+    if {!$round_moves} {
+      break
+    }
+  }
+  puts "cts: port balance, $moves moves, $::portbal_index delay buffers"
+
+  # The constraints pick their reference register again.
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+# The hold repair can give up early (RSZ-0064): on a top whose worst hold
+# miss was 223 ps it stopped after 251 buffers at -68 ps, and a second
+# call met every endpoint with 146 more (trial of run 22). It runs again
+# when a miss is left; a first call that met hold is not repeated.
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+}
 lift_cells_off_engines
 detailed_placement
 check_placement -verbose

@@ -189,9 +189,24 @@ if {$repair} {
   # setup and hold keep small margins for their wires.
   set setup_margin [expr {[info exists ::env(FIX_SETUP_MARGIN)] ? $::env(FIX_SETUP_MARGIN) : 10}]
   set hold_margin [expr {[info exists ::env(FIX_HOLD_MARGIN)] ? $::env(FIX_HOLD_MARGIN) : 5}]
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  # FIX_REPAIR_STEPS names the repairs (design, setup, hold), all three by
+  # default; a routed layout whose only misses are a few hold endpoints
+  # takes hold alone, so that few cells change.
+  set steps [expr {[info exists ::env(FIX_REPAIR_STEPS)] ? $::env(FIX_REPAIR_STEPS) : "design setup hold"}]
+  foreach step $steps {
+    if {$step ni {design setup hold}} {
+      error "route fix: unknown repair step $step in FIX_REPAIR_STEPS"
+    }
+  }
+  if {"design" in $steps} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
+  if {"setup" in $steps} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
+  }
+  if {"hold" in $steps} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  }
   report_state repaired
 }
 
