@@ -303,6 +303,11 @@ TOP_HOLD_MARGIN   ?= 10
 # brings the port registers' groups (flow/common/cts.tcl); 0 leaves the
 # tree as built.
 TOP_PORT_BALANCE  ?= 0
+# TOP_SCAN_FIRST_AT_MEAN = 1: each chain starts on its flop nearest the mean
+# clock arrival; TOP_GRT_HOLD_REPAIR = 1: hold is repaired on the global
+# route's parasitics too (flow/common/grt.tcl).
+TOP_SCAN_FIRST_AT_MEAN ?= 0
+TOP_GRT_HOLD_REPAIR    ?= 0
 TOP_EARLY_GATE_LIFTS ?= 2
 TOP_CLOCK_WIRE_RC  = 3.51e-02 1.77e-01
 TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1 \
@@ -312,6 +317,7 @@ TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
                 CORNERS='slow fast' HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_LEAF_SPAN=45 \
                 ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 CTS_PORT_BALANCE=$(TOP_PORT_BALANCE) \
+                SCAN_FIRST_AT_MEAN=$(TOP_SCAN_FIRST_AT_MEAN) GRT_HOLD_REPAIR=$(TOP_GRT_HOLD_REPAIR) \
                 SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
                 REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 GRT_ITERATIONS=60 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route \
                 $(if $(filter 1,$(TOP_RUN16)),$(TOP_RUN16_ENV))

@@ -594,7 +594,8 @@ if {[info exists ::env(SCAN_REORDER_FILE)]} {
   set step $::env(SCAN_ORDER_STEP)
   set moved 0
   set end_at_mean [expr {[info exists ::env(CTS_PORT_BALANCE)] && $::env(CTS_PORT_BALANCE) > 0}]
-  if {$end_at_mean} {
+  set first_at_mean [expr {[info exists ::env(SCAN_FIRST_AT_MEAN)] && $::env(SCAN_FIRST_AT_MEAN)}]
+  if {$end_at_mean || $first_at_mean} {
     set total 0.0
     set count 0
     foreach inst [$block getInsts] {
@@ -744,6 +745,31 @@ if {[info exists ::env(SCAN_REORDER_FILE)]} {
       if {$best_index >= 0} {
         set inst [lindex $order $best_index]
         set order [concat [lreplace $order $best_index $best_index] [list $inst]]
+      }
+    }
+
+    # Sign-off counts the first flop of every chain as a port register as
+    # well (test_scan_in reaches its scan input), and ordered by arrival it
+    # is the chain's latest: 65 to 161 ps after the mean at SS in run 22.
+    # SCAN_FIRST_AT_MEAN puts the flop nearest the mean first, ahead of the
+    # falling order, and the hold repair pads the scan path out of it.
+    if {$first_at_mean} {
+      set best_index -1
+      set best_off -1
+      set index 0
+      foreach inst [lrange $order 0 end-1] {
+        if {![string match SDFL* [[$inst getMaster] getName]]} {
+          set off [expr {abs([get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] - $register_mean)}]
+          if {$best_off < 0 || $off < $best_off} {
+            set best_off $off
+            set best_index $index
+          }
+        }
+        incr index
+      }
+      if {$best_index > 0} {
+        set inst [lindex $order $best_index]
+        set order [linsert [lreplace $order $best_index $best_index] 0 $inst]
       }
     }
 

@@ -74,6 +74,24 @@ if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
   }
+  #
+  # GRT_HOLD_REPAIR repairs hold on the global route's parasitics as well,
+  # and mends the routes incrementally. The placement repair met hold on a
+  # top whose route's parasitics then read -48.4 ps (TNS -49.2 ns) on the
+  # count merge's column paths, and sign-off -50.9 ps at FF on 539
+  # endpoints (run 22).
+  if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR)} {
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    if {[sta::worst_slack_cmd min] < 0} {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    }
+    lift_cells_off_engines
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
+  }
 } elseif {![info exists ::env(ALLOW_CONGESTION)]} {
   # Repair moves and adds cells, so the routes are mended incrementally.
   global_route -congestion_iterations 30 -verbose \
