@@ -579,6 +579,21 @@ and hold -11.0 ps at FF (run 14's layout: -570.9 and -23.4 ps), but its
 port registers spread 112.7 ps from their mean at SS against 62.5 ps,
 where run 14's spread 61.9 ps (run 21).
 
+Since run 22 the top's ports are buffered before global placement, with
+the coefficient port buffers held in the spine above their pins while the
+placer runs, so that the logic that drives a coefficient pin gathers in
+the spine instead of the west column under it; the inputs take BUFx4f
+buffers; and after the tree the port registers are moved, group by group
+(a clock gate's or a leaf buffer's registers, or a port register alone),
+within 45 ps of the mean clock arrival at SS on the placement estimate:
+late ones up the tree by as many drivers as the arrivals say, early ones
+behind BUFx2 delay buffers, in up to eight rounds, and each chain that
+ends at ``test_scan_out`` ends on its flop nearest the mean. That build's
+global route took two extra rounds, its detailed route eight passes to no
+violation, and its sign-off reads setup -21.9 ps at SS and hold -50.9 ps
+at FF on the count merge's column paths, with 14 port registers, the
+chains' first flops, over the skew limit (run 22).
+
 8. Modes, reset and test
 ========================
 

@@ -200,9 +200,10 @@ TOP_ROUTE_ADJUSTMENT = M2 0.3 M3-M6 0.15 M7 0.0
 # TOP_COEF_BUFFERS_FIRST = 1 buffers the ports before global placement and
 # holds the coefficient port buffers in the spine while the placer runs
 # (flow/top/global_place.tcl); TOP_INPUT_BUFFER_CELL names the input ports'
-# buffer cell (empty: the smallest).
-TOP_COEF_BUFFERS_FIRST ?= 0
-TOP_INPUT_BUFFER_CELL  ?=
+# buffer cell (empty: the smallest). Both are the build's since run 22,
+# with TOP_PORT_BALANCE = 45; all three at 0 or empty build run 21's top.
+TOP_COEF_BUFFERS_FIRST ?= 1
+TOP_INPUT_BUFFER_CELL  ?= BUFx4f_ASAP7_75t_L
 
 TOP_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
           BLOCK_LEFS=$(ENGINE_DIR)/cdec_engine.lef BLOCK_LIBS_SLOW=$(ENGINE_DIR)/cdec_engine_slow.lib \
@@ -302,7 +303,7 @@ TOP_HOLD_MARGIN   ?= 10
 # TOP_PORT_BALANCE: the window in ps at SS within which the clock stage
 # brings the port registers' groups (flow/common/cts.tcl); 0 leaves the
 # tree as built.
-TOP_PORT_BALANCE  ?= 0
+TOP_PORT_BALANCE  ?= 45
 # TOP_SCAN_FIRST_AT_MEAN = 1: each chain starts on its flop nearest the mean
 # clock arrival; TOP_GRT_HOLD_REPAIR = 1: hold is repaired on the global
 # route's parasitics too (flow/common/grt.tcl).

@@ -66,6 +66,11 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    20  top, and slew drivers          detail route -        -        -     -        2911 25 drivers stronger; found by the check
    21  top, trunk rule dropped first  detail route -        -        -     -        0    3 nets in all; the check finds none
    21  top, run 16 top in the build   sign-off     -297.6   -3,212   -11.0 -        0    29,695 cells; port skew 112.7 ps (fails)
+   22  top, coef buffers first (f)    global route -16.9    -79      -48.4 0        -    2 extra rounds, 458,922 um; balance 0 left
+   22  top, balance only (b)          global route -        -        -     -        -    over 28 extra rounds; stopped
+   22  top, run 22 build              sign-off     -46.2    -147     -50.9 0        0    32,065 cells; port skew 160.8 ps, 14 regs
+   22  top, hold repair on the route  detail route -        -        +10.0 -        0    908 cells; round 2 clean; check stopped
+   22  top, chains from the mean      global route -41.7    -143     +8.7  0        -    990 hold buffers on the route; not routed
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -136,3 +141,9 @@ The records are:
   violation once the clock trunk loses its double spacing in the route
   fix's first round, its sign-off and own checks, and the switch of the
   build's top to it.
+- ``22_port_balance_and_coef_buffers.rst``: the coefficient port buffers
+  placed before the global placer, stronger input buffers and the port
+  register balance at the clock stage; the build's top from this run,
+  its sign-off (setup -21.9 ps, hold -50.9 ps at FF, port skew on the
+  chains' first flops), a hold repair on its routed layout and a trial
+  with the chains started at the mean.

@@ -25,25 +25,24 @@ both levels are built at the outline frozen for the limits: 172.8 x 127.44
 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
 (specification, section 11). The committed stages take both levels from
 synthesis to GDS. The engine **signs off**: its whole `signoff` run gives
-SIGNOFF PASS (runs 14 and 18). The top is built as run 16 set out and
-run 21 completed: the fetch arbiter's slot clock gates sit two drivers up
-the tree, so that `axi_rdata` needs half the hold buffers in the crowded
-west column, the clock wires are estimated on the M2 to M4 that they use,
-slew and setup are repaired once more on the global route, and a route
-fix mends the two violations that the detailed route leaves, with every
-other wire held, the clock trunk there at the normal spacing and the VDD
-via stack at the other taken away. Its sign-off passes routing, LVS, the
-IR drop (VDD 1.01%, VSS 1.30%) and DRC (on the deck's 303 of 1,512
-windows), and reads setup -267.8 ps
-at SS on 74 endpoints, output setup -297.6 ps on 45 (engine 0's
-coefficient outputs), hold -11.0 ps at FF on 20 and slew over the limit
-at 56 pins, all on the pending list, and fails the port register skew
-(112.7 ps at SS against 62.5 ps), which now has a pending row too (run
-21). Run 14's top, which `make TOP_RUN16=0` still builds, passed the port
-skew at 61.9 ps but missed setup by 570.9 ps on 241 endpoints and hold by
-23.4 ps on 839. The route fix holds the other wires while it routes, and
-its router then misses the corner spacing rule against them; a check of
-its nets with every wire regular again is part of the stage (run 20).
+SIGNOFF PASS (runs 14 and 18). The top is built as run 22 set out: its
+ports are buffered before global placement with the coefficient buffers
+held in the spine, so that engine 0's output logic no longer sits in the
+lower west column; the inputs have BUFx4f buffers; and the clock stage
+brings the port registers within 45 ps of the mean clock arrival (run 16's
+slot gates, clock wire estimate and repair on the global route stay). Its
+detailed route ends with no violation after eight passes. Its sign-off
+passes routing, LVS, the IR drop (VDD 1.01%, VSS 1.30%), DRC (on the
+deck's 303 of 1,512 windows) and 25 checks in all, and reads setup -21.9
+ps at SS on 13 endpoints, output setup -46.2 ps on 11, hold -50.9 ps at
+FF on 539 (the count merge's column paths), slew over the limit at 16
+pins, and a port register skew of 160.8 ps on 14 registers, the first
+flops of scan chains; all are on the pending list (run 22). Run 21's top
+read setup -267.8 ps, output -297.6 ps and hold -11.0 ps at FF on 20, and
+its port skew failed on 680 registers. The route fix holds the other wires
+while it routes, and its router then misses the corner spacing rule
+against them; a check of its nets with every wire regular again is part
+of the stage (run 20).
 Both levels were rebuilt from the committed files on a new machine in
 run 18: the engine's route and its whole sign-off repeat run 14's figures,
 and the run 16 top repeats its global and detailed route passes. Every
@@ -54,7 +53,7 @@ The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
 figures come from `signoff run` sessions of both levels on the layouts
 that the committed stages build (the engine's of run 14, repeated in run
-18; the top's of run 21), and the own checks ran on the same layouts. Power and IR drop rest on the SRAM macros' typical view and
+18; the top's of run 22), and the own checks ran on the same layouts. Power and IR drop rest on the SRAM macros' typical view and
 are estimates.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
@@ -64,24 +63,24 @@ are estimates.
 | Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 21              |
 | Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
 | Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
-| Top setup and hold, all modes          | no violation          | not met: setup -267.8 ps (74 endpoints), output -297.6 ps (45), hold -11.0 ps at FF (20) | 21 |
+| Top setup and hold, all modes          | no violation          | not met: setup -21.9 ps (13 endpoints), output -46.2 ps (11), hold -50.9 ps at FF (539) | 22 |
 | Flat timing, both levels               | no violation          | not met: setup -290.3 ps (SS, 109), hold -29.3 ps (SS, 610) and -27.3 ps (FF, 381); no loaded driver without parasitics | 21                  |
-| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 21 |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 22 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
 | Engine port register spread, SS        | 30 ps of the mean     | 38.1 ps (own check); sign-off's port skew passes (38.1 ps) | 14        |
-| Top registers against engine registers | 30 ps                 | not met: 176.3 ps at SS (own check; run 14: 111.6 ps at FF); sign-off's port skew fails (112.7 ps against 62.5; run 14: 61.9) | 21 |
+| Top registers against engine registers | 30 ps                 | not met: 176.3 ps at SS (own check; run 14: 111.6 ps at FF); sign-off's port skew fails on 14 chain first flops (160.8 ps against 62.5; run 21: 112.7 ps on 680) | 21, 22 |
 | Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 50.5 ps top                | 14, 21              |
 | SLVT share                             | at most 25%           | 5.5% (engine), 6.7% (top)                                 | 14, 21              |
-| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 21       |
+| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 22       |
 | Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 21 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
 | Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 21              |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 43,480 routed (about 9,000 hold buffers) | 03, 14 |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 29,695 routed         | 01, 21              |
+| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 32,065 routed         | 01, 22              |
 | Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14, 21             |
-| Power, workload                        | report                | 60.3 mW engine, 366.4 mW block (estimates)  | 14, 21             |
+| Power, workload                        | report                | 60.3 mW engine, 366.3 mW block (estimates)  | 14, 22             |
 
 ## Tools
 
@@ -122,6 +121,9 @@ Every command runs from the project's root. The tests are run with
 | `make TOP_RUN16=0 views` | run 14's top: the slot clock gates in place, the clock estimated on M5, no repair on the global route, the detailed route to its end (its route fix passes it unchanged) |
 | `make TOP_FIX_CHECK_ROUNDS=1 ...` | the route fix also routes what its check finds, in further rounds (an M4 short left on the run 16 top, run 20) |
 | `make TOP_FIX_PORT_BUFFERS=1 TOP_FIX_SLEW_DRIVERS=1 ...` | the route fix also moves the buffers of output ports that miss setup beside their drivers, and gives the drivers of slew misses stronger masters (the check finds 342 and 2,911 violations on the run 16 top, run 20) |
+| `make TOP_SCAN_FIRST_AT_MEAN=1 TOP_GRT_HOLD_REPAIR=1 ...` | the top with each scan chain started on its flop nearest the mean clock arrival and hold repaired on the global route too (hold +8.7 ps there; not routed, run 22) |
+| `make TOP_COEF_BUFFERS_FIRST=0 TOP_INPUT_BUFFER_CELL= TOP_PORT_BALANCE=0 ...` | run 21's top (port buffers after the placer, BUFx2 inputs, the tree as built) |
+| `make TOP_FIX_REPAIR=1 TOP_FIX_REPAIR_STEPS=hold ...` | the route fix repairs hold alone on the routed layout before it routes (908 cells, no router violation after round 2, its check unfinished, run 22) |
 | `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19) |
 | `make top-eco` | the top's ECO, which also moves the cell at each violation of its first route, and the route after it (not part of the build: 145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
