@@ -209,6 +209,18 @@ end chains at ``test_scan_out`` lie 28.8 to 34.5 ps before it). The hold
 misses are the count merge's column paths, met on placement estimates at
 the clock stage and already -48.4 ps on the global route's parasitics.
 
+Own checks on this layout: scan shift simulation, 27 chains, 3,606 shift
+cycles, pass; four-state simulation, pass (10 control outputs of the top
+known for 300 cycles after reset); gate-level BIST, pass, 2,577 cycles,
+66 macros; flat timing on the sign-off's netlists and SPEFs: setup -43.9
+ps at SS (21 endpoints), met at TT and FF; hold -38.0 ps at SS (185),
+-42.0 ps at TT (368), -50.9 ps at FF (1,493), the count merge's column
+paths as at sign-off (run 21: setup -290.3 ps, hold -29.3 ps at SS).
+Targets (``make check-targets``): 10 of 13 keys pass; the top's own
+registers lie up to 202.7 ps from the engines' mean register (run 21:
+176.3 ps), SLVT share of the top 5.9%; the engine's two clock keys as in
+run 14.
+
 Hold repair on the routed layout
 ================================
 

@@ -60,23 +60,23 @@ are estimates.
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
 | Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
-| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 21              |
+| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 22              |
 | Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
 | Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
 | Top setup and hold, all modes          | no violation          | not met: setup -21.9 ps (13 endpoints), output -46.2 ps (11), hold -50.9 ps at FF (539) | 22 |
-| Flat timing, both levels               | no violation          | not met: setup -290.3 ps (SS, 109), hold -29.3 ps (SS, 610) and -27.3 ps (FF, 381); no loaded driver without parasitics | 21                  |
+| Flat timing, both levels               | no violation          | not met: setup -43.9 ps (SS, 21), hold -38.0 ps (SS, 185) and -50.9 ps (FF, 1,493); no loaded driver without parasitics | 22                  |
 | Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 22 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
 | Engine port register spread, SS        | 30 ps of the mean     | 38.1 ps (own check); sign-off's port skew passes (38.1 ps) | 14        |
-| Top registers against engine registers | 30 ps                 | not met: 176.3 ps at SS (own check; run 14: 111.6 ps at FF); sign-off's port skew fails on 14 chain first flops (160.8 ps against 62.5; run 21: 112.7 ps on 680) | 21, 22 |
+| Top registers against engine registers | 30 ps                 | not met: 202.7 ps at SS (own check, run 22; run 21: 176.3 ps); sign-off's port skew fails on 14 chain first flops (160.8 ps against 62.5; run 21: 112.7 ps on 680) | 21, 22 |
 | Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 50.5 ps top                | 14, 21              |
-| SLVT share                             | at most 25%           | 5.5% (engine), 6.7% (top)                                 | 14, 21              |
+| SLVT share                             | at most 25%           | 5.5% (engine), 5.9% (top)                                 | 14, 22              |
 | Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 22       |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 21 |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 22 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
-| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 21              |
+| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 22              |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 43,480 routed (about 9,000 hold buffers) | 03, 14 |
 | Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 32,065 routed         | 01, 22              |
 | Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14, 21             |
@@ -140,4 +140,5 @@ at commit f5b8503 at low priority beside a 14-thread detailed route, and
 new machine, and 15 min 20 s at commit 236ef39 at low priority beside
 6-thread route rounds, and 16 min 8 s at commit 73d9e17 at low priority
 beside a 7-thread route fix and flat timing, and 15 min 42 s at commit
-0531447 at low priority beside an 8-thread sign-off run of three checks.
+0531447 at low priority beside an 8-thread sign-off run of three checks,
+and 15 min 4 s at commit f349dfa at low priority beside flat timing.
