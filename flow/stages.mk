@@ -465,7 +465,20 @@ $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow
 	  if [ $$round -ge $(TOP_FIX_ROUNDS) ]; then break; fi; \
 	done
 
-$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/11_route_fix.odb flow/common/final.tcl
+# The routed layout's last setup, hold and slew misses are mended by
+# swapping cells between their threshold-voltage twins, which share outline
+# and pins, so that no wire changes (flow/top/vt_swap.tcl). On run 22's
+# routed layout its 1,084 swaps took sign-off's setup from -21.9 ps (output
+# -46.2 ps) to +12.0 ps, slew misses from 16 pins to 2, and hold at FF from
+# -50.9 ps on 539 endpoints to -43.8 ps on 325 (run 23). TOP_VT_SWAP = 0
+# passes the layout through.
+TOP_VT_SWAP ?= 1
+TOP_VT_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 VT_SWAP=$(TOP_VT_SWAP) REPORT_DIR=$(TOP_DIR)/reports-vt
+
+$(TOP_DIR)/12_vt_swap.odb: $(TOP_DIR)/11_route_fix.odb flow/top/vt_swap.tcl
+	$(call run_stage,$(TOP_VT_ENV) INPUT_DB=$<,flow/top/vt_swap.tcl)
+
+$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/12_vt_swap.odb flow/common/final.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)
 
 $(TOP_DIR)/cdec_top.def $(TOP_DIR)/cdec_top.v: $(TOP_DIR)/cdec_top.odb
