@@ -306,9 +306,13 @@ TOP_HOLD_MARGIN   ?= 10
 TOP_PORT_BALANCE  ?= 45
 # TOP_SCAN_FIRST_AT_MEAN = 1: each chain starts on its flop nearest the mean
 # clock arrival; TOP_GRT_HOLD_REPAIR = 1: hold is repaired on the global
-# route's parasitics too (flow/common/grt.tcl).
-TOP_SCAN_FIRST_AT_MEAN ?= 0
-TOP_GRT_HOLD_REPAIR    ?= 0
+# route's parasitics too (flow/common/grt.tcl). Both are the build's since
+# run 23: on run 22's placement the global route's hold repair took hold
+# there from -59.5 to +8.7 ps with 990 buffers, and sign-off's port skew
+# fell from 160.8 to 109.8 ps at SS (the chains' first flops no longer
+# among the misses).
+TOP_SCAN_FIRST_AT_MEAN ?= 1
+TOP_GRT_HOLD_REPAIR    ?= 1
 TOP_EARLY_GATE_LIFTS ?= 2
 TOP_CLOCK_WIRE_RC  = 3.51e-02 1.77e-01
 TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1 \
@@ -475,8 +479,14 @@ $(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow
 TOP_VT_SWAP ?= 1
 TOP_VT_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 VT_SWAP=$(TOP_VT_SWAP) REPORT_DIR=$(TOP_DIR)/reports-vt
 
-$(TOP_DIR)/12_vt_swap.odb: $(TOP_DIR)/11_route_fix.odb flow/top/vt_swap.tcl
-	$(call run_stage,$(TOP_VT_ENV) INPUT_DB=$<,flow/top/vt_swap.tcl)
+# The parasitics are extracted first in a session of their own, which does
+# not write the database (extract_parasitics drops the wires' patches).
+$(TOP_DIR)/reports-vt/11_route_fix.spef: $(TOP_DIR)/11_route_fix.odb flow/common/spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
+
+$(TOP_DIR)/12_vt_swap.odb: $(TOP_DIR)/11_route_fix.odb $(TOP_DIR)/reports-vt/11_route_fix.spef flow/top/vt_swap.tcl
+	$(call run_stage,$(TOP_VT_ENV) INPUT_DB=$< VT_SPEF=$(TOP_DIR)/reports-vt/11_route_fix.spef,flow/top/vt_swap.tcl)
 
 $(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/12_vt_swap.odb flow/common/final.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)

@@ -8,8 +8,8 @@
 # changes: the layout's routing, its DRC state and its parasitics stay as
 # they are, and the swap needs no further route.
 #
-# On the parasitics extracted from the routed wires (as flow/common/spef.tcl
-# extracts them), with the slow and fast corners loaded, in passes:
+# On the parasitics extracted from the routed wires (by flow/common/spef.tcl,
+# in a session of its own), with the slow and fast corners loaded, in passes:
 #
 # 1. setup: every cell on the worst path to each endpoint whose setup slack
 #    is below VT_SETUP_MARGIN ps (default 30) takes its SLVT twin, unless the
@@ -64,10 +64,15 @@ set passes       [expr {[info exists ::env(VT_PASSES)] ? $::env(VT_PASSES) : 6}]
 set slvt_cap     [expr {[info exists ::env(VT_SLVT_CAP)] ? $::env(VT_SLVT_CAP) : 0.20}]
 set path_count   [expr {[info exists ::env(VT_PATH_COUNT)] ? $::env(VT_PATH_COUNT) : 2000}]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $report_dir/vt_swap.spef
-read_spef $report_dir/vt_swap.spef
+# The parasitics come from VT_SPEF, extracted from the same database in a
+# session of its own (flow/common/spef.tcl): extract_parasitics drops the
+# wires' patches from the database that it runs on, and a layout saved
+# after it failed sign-off's routing check on 21,837 M2 minimum-area
+# violations (run 23).
+if {![info exists ::env(VT_SPEF)] || ![file exists $::env(VT_SPEF)]} {
+  error "vt swap: VT_SPEF, the parasitics extracted from the input database, is missing"
+}
+read_spef $::env(VT_SPEF)
 
 # ----------------------------------------------------------------------------
 # Cells and their twins
