@@ -594,6 +594,19 @@ violation, and its sign-off reads setup -21.9 ps at SS and hold -50.9 ps
 at FF on the count merge's column paths, with 14 port registers, the
 chains' first flops, over the skew limit (run 22).
 
+Since run 23 each chain also starts on its flop nearest the mean, hold is
+repaired once more on the global route's parasitics, and a last stage
+swaps cells between their LVT, RVT and SLVT twins on the routed layout
+(the twins share outline and pins, so no wire changes): faster twins on
+the worst setup paths and at slew misses, slower ones on hold paths, with
+every clock network cell kept. That build's detailed route took ten
+passes to no violation, the swap changed 911 cells (SLVT 6.8% of the
+cells), and its sign-off meets setup in every mode and corner and reads
+hold -3.7 ps at FF on 14 endpoints, slew over the limit at 7 pins at SS,
+and 16 port registers over the skew limit, the worst 109.8 ps at SS: the
+new first flops of the chains, which the clock stage chose on placement
+estimates (run 23).
+
 8. Modes, reset and test
 ========================
 

@@ -71,6 +71,9 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    22  top, run 22 build              sign-off     -46.2    -147     -50.9 0        0    32,065 cells; port skew 160.8 ps, 14 regs
    22  top, hold repair on the route  detail route -        -        +10.0 -        0    908 cells; round 2 clean; check stopped
    22  top, chains from the mean      global route -41.7    -143     +8.7  0        -    990 hold buffers on the route; not routed
+   23  top, run 22 with the Vt swap   sign-off     +12.0    0        -43.8 -        -    1,084 swaps; slew 2 pins; timing checks only
+   23  top, chains from the mean (i)  detail route -        -        -     -        0    10 passes, 1 h 28 min on 10 threads, 421,024 um
+   23  top, run 23 build (i, Vt swap) sign-off     +0.7     0        -3.7  0        0    36,786 cells, 911 swaps; port skew 109.8 ps, 16 regs
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -147,3 +150,8 @@ The records are:
   its sign-off (setup -21.9 ps, hold -50.9 ps at FF, port skew on the
   chains' first flops), a hold repair on its routed layout and a trial
   with the chains started at the mean.
+- ``23_chains_from_mean_and_vt_swap.rst``: the threshold-voltage swap
+  stage on the routed layout, tried on run 22's layout; run 22's trial i
+  (chains started at the mean, hold repaired on the global route) routed
+  and swapped, now the build's top, and its sign-off (setup met, hold
+  -3.7 ps at FF on 14 endpoints, 7 slew pins, port skew 109.8 ps).

@@ -15,16 +15,16 @@ cdec_engine,wire_length_um,255410
 cdec_top,bench_bist_cycles,2577
 cdec_top,bench_decisions_per_cycle,0.962
 cdec_top,bench_merge_cycles,593
-cdec_top,cell_area_um2,4846.89
+cdec_top,cell_area_um2,5192.17
 cdec_top,core_area_um2,146355
 cdec_top,die_area_um2,147508
 cdec_top,excepted_endpoints,48
 cdec_top,exceptions,7
-cdec_top,hold_slack_ns,-0.050943
+cdec_top,hold_slack_ns,-0.003688
 cdec_top,max_delays_ns,1.25
 cdec_top,period_ns,1.25
-cdec_top,power_mw,366.28
-cdec_top,setup_slack_ns,-0.046184
+cdec_top,power_mw,366.35
+cdec_top,setup_slack_ns,0.000656
 cdec_top,synth_cells,22780
 cdec_top,timed_endpoints,42945
-cdec_top,wire_length_um,397626
+cdec_top,wire_length_um,421024

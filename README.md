@@ -12,6 +12,8 @@ levels: the engine once, and the top with six placed copies of it.
 
 ![cdec_engine routed: eleven SRAM macros in columns, logic between them, spine pins on the north edge](runs/cdec_engine_routed.png)
 
+![cdec_top routed (run 23): six engines in two rows of three, the top's logic in the spine between them and in the west column](runs/cdec_top_routed.png)
+
 The design is described in the Spurge-CDEC specification, its ports,
 packets and records in the interface datasheet, and its use in the SoC in
 the integration notes, all under `doc/`. The review findings and the tests
@@ -25,21 +27,25 @@ both levels are built at the outline frozen for the limits: 172.8 x 127.44
 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
 (specification, section 11). The committed stages take both levels from
 synthesis to GDS. The engine **signs off**: its whole `signoff` run gives
-SIGNOFF PASS (runs 14 and 18). The top is built as run 22 set out: its
-ports are buffered before global placement with the coefficient buffers
-held in the spine, so that engine 0's output logic no longer sits in the
-lower west column; the inputs have BUFx4f buffers; and the clock stage
-brings the port registers within 45 ps of the mean clock arrival (run 16's
-slot gates, clock wire estimate and repair on the global route stay). Its
-detailed route ends with no violation after eight passes. Its sign-off
-passes routing, LVS, the IR drop (VDD 1.01%, VSS 1.30%), DRC (on the
-deck's 303 of 1,512 windows) and 25 checks in all, and reads setup -21.9
-ps at SS on 13 endpoints, output setup -46.2 ps on 11, hold -50.9 ps at
-FF on 539 (the count merge's column paths), slew over the limit at 16
-pins, and a port register skew of 160.8 ps on 14 registers, the first
-flops of scan chains; all are on the pending list (run 22). Run 21's top
-read setup -267.8 ps, output -297.6 ps and hold -11.0 ps at FF on 20, and
-its port skew failed on 680 registers. The route fix holds the other wires
+SIGNOFF PASS (runs 14 and 18). The top is built as runs 22 and 23 set
+out: its ports are buffered before global placement with the coefficient
+buffers held in the spine, so that engine 0's output logic no longer sits
+in the lower west column; the inputs have BUFx4f buffers; the clock stage
+brings the port registers within 45 ps of the mean clock arrival and
+starts each scan chain on its flop nearest the mean; hold is repaired
+once more on the global route's parasitics; and a last stage on the
+routed layout swaps cells between their LVT, RVT and SLVT twins, which
+share outline and pins, so that no wire changes (run 16's slot gates,
+clock wire estimate and repair on the global route stay). Its detailed
+route ends with no violation after ten passes. Its sign-off passes
+routing, LVS, the IR drop (VDD 1.01%, VSS 1.30%), DRC (on the
+deck's 303 of 1,512 windows) and 25
+checks in all, meets setup in every mode and corner, and reads hold -3.7
+ps at FF on 14 endpoints (the count merge's column paths), slew over the
+limit at 7 pins at SS, and a port register skew of 109.8 ps on 16
+registers, the chains' new first flops; all are on the pending list (run
+23). Run 22's top read setup -21.9 ps, output setup -46.2 ps, hold -50.9
+ps at FF on 539 endpoints and 16 slew pins. The route fix holds the other wires
 while it routes, and its router then misses the corner spacing rule
 against them; a check of its nets with every wire regular again is part
 of the stage (run 20).
@@ -53,34 +59,34 @@ The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
 figures come from `signoff run` sessions of both levels on the layouts
 that the committed stages build (the engine's of run 14, repeated in run
-18; the top's of run 22), and the own checks ran on the same layouts. Power and IR drop rest on the SRAM macros' typical view and
+18; the top's of run 23), and the own checks ran on the same layouts. Power and IR drop rest on the SRAM macros' typical view and
 are estimates.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
 | Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
-| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 22              |
+| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 23              |
 | Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
 | Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
-| Top setup and hold, all modes          | no violation          | not met: setup -21.9 ps (13 endpoints), output -46.2 ps (11), hold -50.9 ps at FF (539) | 22 |
-| Flat timing, both levels               | no violation          | not met: setup -43.9 ps (SS, 21), hold -38.0 ps (SS, 185) and -50.9 ps (FF, 1,493); no loaded driver without parasitics | 22                  |
-| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 22 |
+| Top setup and hold, all modes          | no violation          | not met: setup met (+0.7 ps at SS), hold -3.7 ps at FF (14 endpoints) | 23 |
+| Flat timing, both levels               | no violation          | not met: setup -18.4 ps (SS, 4), hold -4.3 ps (TT, 1) and -15.2 ps (FF, 160), met at SS; no loaded driver without parasitics | 23                  |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 23 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
 | Engine port register spread, SS        | 30 ps of the mean     | 38.1 ps (own check); sign-off's port skew passes (38.1 ps) | 14        |
-| Top registers against engine registers | 30 ps                 | not met: 202.7 ps at SS (own check, run 22; run 21: 176.3 ps); sign-off's port skew fails on 14 chain first flops (160.8 ps against 62.5; run 21: 112.7 ps on 680) | 21, 22 |
+| Top registers against engine registers | 30 ps                 | not met: 185.5 ps at SS (own check, run 23; run 22: 202.7 ps); sign-off's port skew fails on 16 registers, the chains' first flops (109.8 ps against 62.5; run 22: 160.8 ps on 14) | 22, 23 |
 | Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 50.5 ps top                | 14, 21              |
-| SLVT share                             | at most 25%           | 5.5% (engine), 5.9% (top)                                 | 14, 22              |
-| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 22       |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 22 |
+| SLVT share                             | at most 25%           | 5.5% (engine), 6.8% (top, after the Vt swap)              | 14, 23              |
+| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 23       |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 23 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
-| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 22              |
+| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 23              |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 43,480 routed (about 9,000 hold buffers) | 03, 14 |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 32,065 routed         | 01, 22              |
+| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 36,786 routed         | 01, 23              |
 | Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14, 21             |
-| Power, workload                        | report                | 60.3 mW engine, 366.3 mW block (estimates)  | 14, 22             |
+| Power, workload                        | report                | 60.3 mW engine, 366.4 mW block (estimates)  | 14, 23             |
 
 ## Tools
 
@@ -121,10 +127,11 @@ Every command runs from the project's root. The tests are run with
 | `make TOP_RUN16=0 views` | run 14's top: the slot clock gates in place, the clock estimated on M5, no repair on the global route, the detailed route to its end (its route fix passes it unchanged) |
 | `make TOP_FIX_CHECK_ROUNDS=1 ...` | the route fix also routes what its check finds, in further rounds (an M4 short left on the run 16 top, run 20) |
 | `make TOP_FIX_PORT_BUFFERS=1 TOP_FIX_SLEW_DRIVERS=1 ...` | the route fix also moves the buffers of output ports that miss setup beside their drivers, and gives the drivers of slew misses stronger masters (the check finds 342 and 2,911 violations on the run 16 top, run 20) |
-| `make TOP_SCAN_FIRST_AT_MEAN=1 TOP_GRT_HOLD_REPAIR=1 ...` | the top with each scan chain started on its flop nearest the mean clock arrival and hold repaired on the global route too (hold +8.7 ps there; not routed, run 22) |
-| `make TOP_COEF_BUFFERS_FIRST=0 TOP_INPUT_BUFFER_CELL= TOP_PORT_BALANCE=0 ...` | run 21's top (port buffers after the placer, BUFx2 inputs, the tree as built) |
+| `make TOP_SCAN_FIRST_AT_MEAN=0 TOP_GRT_HOLD_REPAIR=0 TOP_VT_SWAP=0 ...` | run 22's top: chains ordered by clock arrival alone, no hold repair on the global route, no threshold-voltage swap on the routed layout |
+| `make TOP_VT_SWAP=0 ...` | the top without the threshold-voltage swap stage (`12_vt_swap.odb` passes the routed layout through) |
+| `make TOP_COEF_BUFFERS_FIRST=0 TOP_INPUT_BUFFER_CELL= TOP_PORT_BALANCE=0 TOP_SCAN_FIRST_AT_MEAN=0 TOP_GRT_HOLD_REPAIR=0 TOP_VT_SWAP=0 ...` | run 21's top (port buffers after the placer, BUFx2 inputs, the tree as built) |
 | `make TOP_FIX_REPAIR=1 TOP_FIX_REPAIR_STEPS=hold ...` | the route fix repairs hold alone on the routed layout before it routes (908 cells, no router violation after round 2, its check unfinished, run 22) |
-| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19) |
+| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19); it extracts the parasitics in the session that saves its database, which drops the wires' patches (run 23) |
 | `make top-eco` | the top's ECO, which also moves the cell at each violation of its first route, and the route after it (not part of the build: 145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
@@ -141,4 +148,5 @@ new machine, and 15 min 20 s at commit 236ef39 at low priority beside
 6-thread route rounds, and 16 min 8 s at commit 73d9e17 at low priority
 beside a 7-thread route fix and flat timing, and 15 min 42 s at commit
 0531447 at low priority beside an 8-thread sign-off run of three checks,
-and 15 min 4 s at commit f349dfa at low priority beside flat timing.
+15 min 4 s at commit f349dfa at low priority beside flat timing, and 15 min
+58 s at commit 6fa19de at low priority beside drc and flat timing.
