@@ -607,6 +607,17 @@ and 16 port registers over the skew limit, the worst 109.8 ps at SS: the
 new first flops of the chains, which the clock stage chose on placement
 estimates (run 23).
 
+Two ECO stages on the routed layout were tried on that build and are not
+part of it (``TOP_ECO``): the first starts each chain whose first flop
+lies more than 50 ps from the mean at SS on a flop near the mean, and
+puts a BUFx2 delay buffer ahead of the clock pins of the port registers
+more than 60 ps early; the second repairs slew and hold on the
+parasitics extracted from the first. Each routes its nets with every
+other wire held. Sign-off of that layout met setup, read hold -0.2 ps at
+FF on one endpoint and a port register skew of 62.6 ps on two registers,
+but its routing check failed on 63 corner spacings between the nets
+that the stages routed and the held ones (run 24).
+
 8. Modes, reset and test
 ========================
 
@@ -652,8 +663,11 @@ in order of falling clock arrival, leaf net by leaf net, with leaves whose
 mean arrivals lie within 25 ps taken nearest first, and writes the file
 again. Nearly every scan path then runs from a later clock to an earlier
 one, which took the hold repair after the tree from 10,784 to 2,759
-buffers for 13 mm more scan wire (run 13). Each flop's QN feeds the next flop's SI, so a chain inverts at
-every flop. The stitched lengths are listed below.
+buffers for 13 mm more scan wire (run 13). The top's final order, the
+hand-off chain definition of the final layout, is ``scan_chains_final.txt``:
+a copy of ``scan_chains.txt``, or with the ECO stages (``TOP_ECO = 1``)
+the order after they move the chains' first flops. Each flop's QN feeds
+the next flop's SI, so a chain inverts at every flop. The stitched lengths are listed below.
 
 .. table:: Scan chains
 

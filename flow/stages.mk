@@ -420,54 +420,178 @@ TOP_FIX_ENV = $(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 FIX_DRC_REPORT=$(TOP_DIR)/repo
               ROUND_PERSIST_ACTION=$(TOP_FIX_PERSIST_ACTION) FIX_PORT_BUFFERS=$(TOP_FIX_PORT_BUFFERS) \
               FIX_SLEW_DRIVERS=$(TOP_FIX_SLEW_DRIVERS) FIX_DROP_NDR=$(TOP_FIX_DROP_NDR)
 
-$(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/top/route_round.tcl flow/top/route_check.tcl \
-                             flow/common/route_violations.tcl flow/common/hold_wires.tcl
+# The route fix's recipe: $(1) its report folder, $(2) the file of nets
+# named by DRT-1231, $(3) its environment, $(4) its threads, $(5) 1 to
+# route what its check finds in further rounds, $(6) its rounds in all.
+define route_fix_recipe
 	@echo "stage $(notdir $@)"
-	@rm -f $(TOP_DIR)/route_fix_nets.txt $(TOP_DIR)/reports-route/route_fix_drc*.rpt $(TOP_DIR)/reports-route/route_check*.rpt \
-	  $(TOP_DIR)/reports-route/route_fix_routed.txt $(basename $@)_*.log
+	@rm -f $(2) $(1)/route_fix_drc*.rpt $(1)/route_check*.rpt \
+	  $(1)/route_fix_routed.txt $(basename $@)_*.log
 	@attempt=1; while true; do \
 	  log=$(basename $@)_$$attempt.log; \
-	  $(TOP_FIX_ENV) INPUT_DB=$< OUTPUT_DB=$@ \
-	    $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_fix.tcl > $$log 2>&1; \
+	  $(3) INPUT_DB=$< OUTPUT_DB=$@ \
+	    $(OPENROAD) -exit -no_init -threads $(4) flow/top/route_fix.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then cp $$log $(basename $@).log; break; fi; \
 	  if [ $$status -ne 3 ] || [ $$attempt -ge $(TOP_FIX_ATTEMPTS) ]; then \
 	    grep -v STA-1212 $$log | tail -30; exit 1; fi; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
 	  if [ -z "$$pin" ]; then echo "route fix: no pin in the DRT-1231 message of $$log"; exit 1; fi; \
-	  if [ -f $(TOP_DIR)/route_fix_nets.txt ] && grep -qxF "$$pin" $(TOP_DIR)/route_fix_nets.txt; then \
+	  if [ -f $(2) ] && grep -qxF "$$pin" $(2); then \
 	    echo "route fix: $$pin had no access point again"; exit 1; fi; \
-	  echo "$$pin" >> $(TOP_DIR)/route_fix_nets.txt; \
+	  echo "$$pin" >> $(2); \
 	  echo "  attempt $$attempt: no access point at $$pin, whose net goes too"; \
 	  attempt=$$((attempt + 1)); \
 	done
-	@report=$(TOP_DIR)/reports-route/route_fix_drc.rpt; round=1; \
-	if [ -f $$report ]; then cp $$report $(TOP_DIR)/reports-route/route_fix_drc_1.rpt; fi; \
+	@report=$(1)/route_fix_drc.rpt; round=1; \
+	if [ -f $$report ]; then cp $$report $(1)/route_fix_drc_1.rpt; fi; \
 	while true; do \
-	  while [ -f $$report ] && grep -q "violation type" $$report && [ $$round -lt $(TOP_FIX_ROUNDS) ]; do \
+	  while [ -f $$report ] && grep -q "violation type" $$report && [ $$round -lt $(6) ]; do \
 	    round=$$((round + 1)); log=$(basename $@)_round$$round.log; \
-	    $(TOP_FIX_ENV) INPUT_DB=$@ OUTPUT_DB=$@.next ROUND_INPUT_REPORT=$$report \
-	      ROUND_REPORT=$(TOP_DIR)/reports-route/route_fix_drc_$$round.rpt \
-	      $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_round.tcl > $$log 2>&1; \
+	    $(3) INPUT_DB=$@ OUTPUT_DB=$@.next ROUND_INPUT_REPORT=$$report \
+	      ROUND_REPORT=$(1)/route_fix_drc_$$round.rpt \
+	      $(OPENROAD) -exit -no_init -threads $(4) flow/top/route_round.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep "^route round:" $$log | sed "s/^/  round $$round: /"; \
 	    if [ $$status -eq 4 ]; then break; fi; \
 	    if [ $$status -ne 0 ]; then grep -v STA-1212 $$log | tail -30; rm -f $@; exit 1; fi; \
-	    mv $@.next $@; cp $(TOP_DIR)/reports-route/route_fix_drc_$$round.rpt $$report; \
+	    mv $@.next $@; cp $(1)/route_fix_drc_$$round.rpt $$report; \
 	  done; \
-	  if [ ! -f $(TOP_DIR)/reports-route/route_fix_routed.txt ] || grep -q "violation type" $$report; then break; fi; \
-	  check=$(TOP_DIR)/reports-route/route_check_$$round.rpt; log=$(basename $@)_check$$round.log; \
-	  $(TOP_FIX_ENV) INPUT_DB=$@ CHECK_NET_FILE=$(TOP_DIR)/reports-route/route_fix_routed.txt CHECK_REPORT=$$check \
-	    $(OPENROAD) -exit -no_init -threads $(TOP_FIX_THREADS) flow/top/route_check.tcl > $$log 2>&1; \
+	  if [ ! -f $(1)/route_fix_routed.txt ] || grep -q "violation type" $$report; then break; fi; \
+	  check=$(1)/route_check_$$round.rpt; log=$(basename $@)_check$$round.log; \
+	  $(3) INPUT_DB=$@ CHECK_NET_FILE=$(1)/route_fix_routed.txt CHECK_REPORT=$$check \
+	    $(OPENROAD) -exit -no_init -threads $(4) flow/top/route_check.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep "^route check:" $$log | sed "s/^/  check after round $$round: /"; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 5 ]; then grep -v STA-1212 $$log | tail -30; rm -f $@; exit 1; fi; \
-	  if [ $(TOP_FIX_CHECK_ROUNDS) -eq 0 ]; then \
+	  if [ $(5) -eq 0 ]; then \
 	    echo "  the check's violations stay in $$check (TOP_FIX_CHECK_ROUNDS = 0)"; break; fi; \
 	  cp $$check $$report; \
-	  if [ $$round -ge $(TOP_FIX_ROUNDS) ]; then break; fi; \
+	  if [ $$round -ge $(6) ]; then break; fi; \
 	done
+endef
+
+$(TOP_DIR)/11_route_fix.odb: $(TOP_DIR)/10_route.odb flow/top/route_fix.tcl flow/top/route_round.tcl flow/top/route_check.tcl \
+                             flow/common/route_violations.tcl flow/common/hold_wires.tcl
+	$(call route_fix_recipe,$(TOP_DIR)/reports-route,$(TOP_DIR)/route_fix_nets.txt,$(TOP_FIX_ENV),$(TOP_FIX_THREADS),$(TOP_FIX_CHECK_ROUNDS),$(TOP_FIX_ROUNDS))
+
+# ----------------------------------------------------------------------------
+# ECOs on the routed layout
+# ----------------------------------------------------------------------------
+# Sign-off's last misses on run 23's layout were few: hold at FF on 14
+# endpoints (-3.7 ps), slew on 7 pins (366.6 ps against 320 at SS), and the
+# port register skew of 16 registers: five chains' first flops, receive
+# FIFO entries that arrive 105 to 110 ps after the mean at SS on the routed
+# wires, and 11 port registers 63 to 71 ps before it. Two stages of the
+# route fix (flow/top/route_fix.tcl) mend them on the swapped layout with
+# every other wire held, each on parasitics extracted from its input in a
+# session of its own:
+#
+# - 13_port_eco.odb: each chain whose first flop lies more than
+#   TOP_ECO_CHAIN_WINDOW ps from the mean at SS starts on a flop near the
+#   mean, and each port register whose clock arrives more than
+#   TOP_ECO_PORT_WINDOW ps before the mean gets delay buffers ahead of its
+#   clock pin (flow/top/port_registers.tcl). The chains go to
+#   scan_chains_final.txt in their final order, the hand-off chain
+#   definition.
+# - 14_hold_eco.odb: repair_design with margins of TOP_ECO_DESIGN_MARGIN
+#   percent and repair_timing -hold with a margin of TOP_ECO_HOLD_MARGIN
+#   ps, which also pads the new scan paths of the first stage.
+#
+# The resizer cannot follow netlist edits made on extracted parasitics in
+# the same session (repair_design stopped with EST-0104 after the first
+# stage's edits, whether made in the database or by connect_pin), hence two
+# stages, each routed. On run 23's layout the stages took sign-off's hold
+# at FF from -3.7 ps on 14 endpoints to -0.2 ps on one, and the port
+# register skew from 109.8 ps on 16 registers to 62.6 ps on 2, but their
+# wires, routed with the others held, broke the corner spacing rule at 63
+# places (16 on M2, 46 on M3, one on M4) where the router sees no rule
+# against held wiring, and sign-off's routing check failed (run 24). The
+# stages are therefore off by default: TOP_ECO = 0 passes the layout and
+# the chains through, and TOP_ECO = 1 runs them.
+TOP_ECO               ?= 0
+TOP_ECO_CHAIN_WINDOW  ?= 50
+TOP_ECO_PORT_WINDOW   ?= 60
+TOP_ECO_DESIGN_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN   ?= 5
+TOP_ECO_THREADS       ?= 8
+TOP_PORT_ECO_ENV = $(TOP_FIX_ENV) REPORT_DIR=$(TOP_DIR)/reports-peco FIX_DRC_REPORT=$(TOP_DIR)/reports-peco/none.rpt \
+                   FIX_REPAIR=0 FIX_SPEF=$(TOP_DIR)/reports-peco/12_vt_swap.spef \
+                   FIX_CHAIN_FILE=$(TOP_DIR)/scan_chains.txt FIX_CHAIN_OUT=$(TOP_DIR)/scan_chains_final.txt \
+                   FIX_CHAIN_WINDOW=$(TOP_ECO_CHAIN_WINDOW) FIX_PORT_DELAY_WINDOW=$(TOP_ECO_PORT_WINDOW) \
+                   FIX_PORT_BUFFERS=0 FIX_SLEW_DRIVERS=0
+TOP_HOLD_ECO_ENV = $(TOP_FIX_ENV) REPORT_DIR=$(TOP_DIR)/reports-heco FIX_DRC_REPORT=$(TOP_DIR)/reports-heco/none.rpt \
+                   FIX_REPAIR=1 FIX_REPAIR_STEPS='design hold' FIX_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+                   FIX_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) FIX_SPEF=$(TOP_DIR)/reports-heco/13_port_eco.spef \
+                   FIX_PORT_BUFFERS=0 FIX_SLEW_DRIVERS=0
+TOP_ECO_DEPS = flow/top/route_fix.tcl flow/top/route_round.tcl flow/top/route_check.tcl \
+               flow/common/route_violations.tcl flow/common/hold_wires.tcl
+
+$(TOP_DIR)/reports-peco/12_vt_swap.spef: $(TOP_DIR)/12_vt_swap.odb flow/common/spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
+
+$(TOP_DIR)/13_port_eco.odb: $(TOP_DIR)/12_vt_swap.odb $(TOP_DIR)/reports-peco/12_vt_swap.spef $(TOP_DIR)/scan_chains.txt \
+                            flow/top/port_registers.tcl $(TOP_ECO_DEPS)
+ifeq ($(TOP_ECO),1)
+	@rm -f $(TOP_DIR)/scan_chains_final.txt
+	@mkdir -p $(TOP_DIR)/reports-peco && : > $(TOP_DIR)/reports-peco/none.rpt
+	$(call route_fix_recipe,$(TOP_DIR)/reports-peco,$(TOP_DIR)/port_eco_nets.txt,$(TOP_PORT_ECO_ENV),$(TOP_ECO_THREADS),$(TOP_FIX_CHECK_ROUNDS),$(TOP_FIX_ROUNDS))
+	@test -s $(TOP_DIR)/scan_chains_final.txt || { echo "port eco: no chain file written"; rm -f $@; exit 1; }
+else
+	cp $< $@
+	cp $(TOP_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains_final.txt
+endif
+
+$(TOP_DIR)/scan_chains_final.txt: $(TOP_DIR)/13_port_eco.odb
+
+$(TOP_DIR)/reports-heco/13_port_eco.spef: $(TOP_DIR)/13_port_eco.odb flow/common/spef.tcl
+	@mkdir -p $(dir $@)
+	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
+
+$(TOP_DIR)/14_hold_eco.odb: $(TOP_DIR)/13_port_eco.odb $(TOP_DIR)/reports-heco/13_port_eco.spef $(TOP_ECO_DEPS)
+ifeq ($(TOP_ECO),1)
+	@mkdir -p $(TOP_DIR)/reports-heco && : > $(TOP_DIR)/reports-heco/none.rpt
+	$(call route_fix_recipe,$(TOP_DIR)/reports-heco,$(TOP_DIR)/hold_eco_nets.txt,$(TOP_HOLD_ECO_ENV),$(TOP_ECO_THREADS),$(TOP_FIX_CHECK_ROUNDS),$(TOP_FIX_ROUNDS))
+else
+	cp $< $@
+endif
+
+# The two stages route with the other wires held, and their checks with
+# every wire regular again find what the router missed against held wiring
+# (on run 23's layout, 11 findings after the first stage and 74 after the
+# second: corner spacing on M3, end-of-line rules on M2). The same boxes
+# held 1,609 more findings on nets that no ECO touched, which sign-off's
+# routing check of run 23's layout did not find, but all 63 violations of
+# sign-off's routing check on the ECO layout were among the 85 (run 24).
+# With TOP_ROUTE_CLEAN = 1 the stage 15_route_clean.odb routes the nets
+# named by those findings, and by any violation that the stages' last
+# rounds left, again without holding the others (FIX_HOLD = 0), so that
+# the router holds them to every rule against their neighbours and may
+# move those too, for up to TOP_CLEAN_ITER passes on TOP_CLEAN_THREADS
+# threads; only the named nets lose their wires (with the nets of every
+# gcell near a finding, 4,409 nets lost theirs for 85 findings). The
+# router's first pass then goes over the whole die. Without it the stage
+# passes the layout through.
+TOP_ROUTE_CLEAN  ?= 0
+TOP_CLEAN_THREADS ?= 9
+TOP_CLEAN_ITER   ?= 20
+TOP_CLEAN_ENV = $(TOP_FIX_ENV) REPORT_DIR=$(TOP_DIR)/reports-clean FIX_DRC_REPORT=$(TOP_DIR)/reports-clean/checks.rpt \
+                FIX_REPAIR=0 FIX_HOLD=0 FIX_NEIGHBOURS=0 FIX_MOVE_CELLS=0 ROUTE_END_ITER=$(TOP_CLEAN_ITER) \
+                FIX_PORT_BUFFERS=0 FIX_SLEW_DRIVERS=0
+
+$(TOP_DIR)/15_route_clean.odb: $(TOP_DIR)/14_hold_eco.odb $(TOP_ECO_DEPS)
+ifeq ($(TOP_ROUTE_CLEAN),1)
+	@mkdir -p $(TOP_DIR)/reports-clean
+	@cat /dev/null $(wildcard $(TOP_DIR)/reports-peco/route_fix_drc.rpt $(TOP_DIR)/reports-heco/route_fix_drc.rpt) \
+	  $$(ls $(TOP_DIR)/reports-peco/route_check_*.rpt 2>/dev/null | grep -v _box | sort -V | tail -1) \
+	  $$(ls $(TOP_DIR)/reports-heco/route_check_*.rpt 2>/dev/null | grep -v _box | sort -V | tail -1) > $(TOP_DIR)/reports-clean/checks.rpt
+	@echo "route clean: $$(grep -c 'violation type' $(TOP_DIR)/reports-clean/checks.rpt) violations left by the ECO stages' routes and checks"
+	$(call route_fix_recipe,$(TOP_DIR)/reports-clean,$(TOP_DIR)/route_clean_nets.txt,$(TOP_CLEAN_ENV),$(TOP_CLEAN_THREADS),0,1)
+else
+	cp $< $@
+endif
 
 # The routed layout's last setup, hold and slew misses are mended by
 # swapping cells between their threshold-voltage twins, which share outline
@@ -488,7 +612,7 @@ $(TOP_DIR)/reports-vt/11_route_fix.spef: $(TOP_DIR)/11_route_fix.odb flow/common
 $(TOP_DIR)/12_vt_swap.odb: $(TOP_DIR)/11_route_fix.odb $(TOP_DIR)/reports-vt/11_route_fix.spef flow/top/vt_swap.tcl
 	$(call run_stage,$(TOP_VT_ENV) INPUT_DB=$< VT_SPEF=$(TOP_DIR)/reports-vt/11_route_fix.spef,flow/top/vt_swap.tcl)
 
-$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/12_vt_swap.odb flow/common/final.tcl
+$(TOP_DIR)/cdec_top.odb: $(TOP_DIR)/15_route_clean.odb flow/common/final.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/final.tcl)
 
 $(TOP_DIR)/cdec_top.def $(TOP_DIR)/cdec_top.v: $(TOP_DIR)/cdec_top.odb
@@ -502,7 +626,7 @@ $(TOP_DIR)/cdec_top.gds: $(TOP_DIR)/cdec_top.odb $(TOP_DIR)/cdec_top.def $(TOP_D
 	$(call stream_gds,cdec_top,$(TOP_DIR),$(STDCELL_GDS) $(ENGINE_DIR)/cdec_engine.gds)
 
 # Drawn before fill, which would cover the cells.
-$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/11_route_fix.odb flow/common/layout_picture.py
+$(TOP_DIR)/cdec_top_final.png: $(TOP_DIR)/15_route_clean.odb flow/common/layout_picture.py
 	$(PYTHON_EXE) flow/common/layout_picture.py $< $@
 
 top-eco:       $(TOP_DIR)/12_eco_route.odb
@@ -548,6 +672,6 @@ scan-sim-engine: $(ENGINE_DIR)/cdec_engine.v $(ENGINE_DIR)/scan_chains.txt scrip
 
 scan-top: $(TOP_DIR)/7_scan.odb
 
-scan-sim-top: $(TOP_DIR)/cdec_top.v $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine.v scripts/scan_shift_sim.py
-	$(SCAN_SIM) $(TOP_DIR)/cdec_top.v $(TOP_DIR)/scan_chains.txt --module cdec_top \
+scan-sim-top: $(TOP_DIR)/cdec_top.v $(TOP_DIR)/scan_chains_final.txt $(ENGINE_DIR)/cdec_engine.v scripts/scan_shift_sim.py
+	$(SCAN_SIM) $(TOP_DIR)/cdec_top.v $(TOP_DIR)/scan_chains_final.txt --module cdec_top \
 	  --block $(ENGINE_DIR)/cdec_engine.v --simulator verilator --work $(TOP_DIR)/scan_sim

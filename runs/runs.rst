@@ -74,6 +74,9 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    23  top, run 22 with the Vt swap   sign-off     +12.0    0        -43.8 -        -    1,084 swaps; slew 2 pins; timing checks only
    23  top, chains from the mean (i)  detail route -        -        -     -        0    10 passes, 1 h 28 min on 10 threads, 421,024 um
    23  top, run 23 build (i, Vt swap) sign-off     +0.7     0        -3.7  0        0    36,786 cells, 911 swaps; port skew 109.8 ps, 16 regs
+   24  top, chain heads, port delays  detail route -        -        -     -        0    41 nets held; check finds 11
+   24  top, slew and hold repair      detail route -        -        +5.0  -        0    172 cells, 330 nets held; check finds 74
+   24  top, ECO layout (TOP_ECO=1)    sign-off     +4.8     0        -0.2  0        63   port skew 62.6 ps, 2 regs; routing fails
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -155,3 +158,9 @@ The records are:
   (chains started at the mean, hold repaired on the global route) routed
   and swapped, now the build's top, and its sign-off (setup met, hold
   -3.7 ps at FF on 14 endpoints, 7 slew pins, port skew 109.8 ps).
+- ``24_port_register_and_hold_eco.rst``: two ECO stages on run 23's
+  routed layout (chains started on flops near the mean, delay buffers for
+  early port registers, then slew and hold repair), their sign-off (hold
+  -0.2 ps at FF on one endpoint, port skew 62.6 ps on two registers, 63
+  corner spacing violations against held wiring) and the attempts to
+  route those again; not part of the build.

@@ -480,7 +480,7 @@ def check_scan(report, engine, top, args):
     key, limit = "scan_balance", "<=%dch,<=%.0f%%" % (SCAN_CHAINS_MAX, 100 * SCAN_BALANCE)
     try:
         engine_chains = read_chain_file(args.engine_chains or os.path.join(engine.folder, "scan_chains.txt"))
-        top_chains = read_chain_file(args.top_chains or os.path.join(top.folder, "scan_chains.txt"))
+        top_chains = read_chain_file(args.top_chains or os.path.join(top.folder, "scan_chains_final.txt"))
         engine_netlist = netlist_path(engine, args.engine_netlist)
         top_netlist = netlist_path(top, args.top_netlist)
         engine_flops, _ = read_netlist(engine_netlist)
@@ -829,7 +829,7 @@ def main():
     parser.add_argument("--engine-views", default=os.path.join(ROOT, "build", "engine"),
                         help="folder of the engine LEF and Liberty models read by the top")
     parser.add_argument("--engine-chains", help="engine chain file (default build/engine/scan_chains.txt)")
-    parser.add_argument("--top-chains", help="top chain file (default build/top/scan_chains.txt)")
+    parser.add_argument("--top-chains", help="top chain file (default build/top/scan_chains_final.txt, the order of the final layout)")
     parser.add_argument("--engine-netlist", help="engine netlist (default build/engine/cdec_engine.v)")
     parser.add_argument("--top-netlist", help="top netlist (default build/top/cdec_top.v)")
     parser.add_argument("--collar", help="collar source read in place of rtl/engine/engine_bist_collar.sv")

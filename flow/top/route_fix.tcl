@@ -106,7 +106,8 @@ set slew_drivers [expr {[info exists ::env(FIX_SLEW_DRIVERS)] && $::env(FIX_SLEW
 
 set violations [read_route_violations $::env(FIX_DRC_REPORT)]
 puts "route fix: [llength $violations] violations in the first route's report"
-if {[llength $violations] == 0 && !$repair && !$port_buffers && !$slew_drivers} {
+if {[llength $violations] == 0 && !$repair && !$port_buffers && !$slew_drivers
+    && ![info exists ::env(FIX_CHAIN_FILE)] && ![info exists ::env(FIX_PORT_DELAY_WINDOW)]} {
   save_stage $::env(OUTPUT_DB)
   exit 0
 }
@@ -157,16 +158,61 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Timing on the parasitics extracted from the routed wires, for the repair
 # and for the choice of port buffers.
-if {$repair || $port_buffers || $slew_drivers} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $report_dir/fix.spef
-  read_spef $report_dir/fix.spef
+#
+# FIX_SPEF names parasitics extracted from the input database in a session
+# of their own (flow/common/spef.tcl). Without it the stage extracts them
+# itself, which drops the wires' patches from the database that it saves
+# (run 23: a layout saved after extract_parasitics failed sign-off's
+# routing check on 21,837 M2 minimum-area violations), so a stage that
+# repairs a layout for sign-off names the file. With the file the
+# constraints are read again, so that the port budgets count from the mean
+# clock arrival on the extracted wires, as sign-off's do.
+set edits [expr {[info exists ::env(FIX_CHAIN_FILE)] || [info exists ::env(FIX_PORT_DELAY_WINDOW)]}]
+if {$repair || $port_buffers || $slew_drivers || $edits} {
+  if {[info exists ::env(FIX_SPEF)]} {
+    if {![file exists $::env(FIX_SPEF)]} {
+      error "route fix: FIX_SPEF $::env(FIX_SPEF) does not exist"
+    }
+    read_spef $::env(FIX_SPEF)
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $report_dir/fix.spef
+    read_spef $report_dir/fix.spef
+  }
 }
 set before [dict create]
 set before_nets [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+# ----------------------------------------------------------------------------
+# Scan chain heads and early port registers
+# ----------------------------------------------------------------------------
+# FIX_CHAIN_FILE: each scan chain whose first flop lies more than
+# FIX_CHAIN_WINDOW ps (default 50) from the mean clock arrival at the slow
+# corner starts on the flop nearest the mean instead
+# (flow/top/port_registers.tcl), ahead of the hold repair, which pads the
+# new scan paths; the chains go to FIX_CHAIN_OUT in the new order.
+if {[info exists ::env(FIX_CHAIN_FILE)]} {
+  source $::env(FLOW_DIR)/top/port_registers.tcl
+  set window [expr {[info exists ::env(FIX_CHAIN_WINDOW)] ? $::env(FIX_CHAIN_WINDOW) : 50}]
+  foreach net [move_chain_heads $::env(FIX_CHAIN_FILE) $::env(FIX_CHAIN_OUT) $window] {
+    add_net $net
+  }
+}
+# FIX_PORT_DELAY_WINDOW: the port registers whose clock arrives more
+# than that many ps before the mean at the slow corner get delay buffers
+# ahead of their clock pins, one for each FIX_PORT_DELAY_STEP ps (default
+# 18) beyond it (flow/top/port_registers.tcl).
+if {[info exists ::env(FIX_PORT_DELAY_WINDOW)]} {
+  source $::env(FLOW_DIR)/top/port_registers.tcl
+  set step [expr {[info exists ::env(FIX_PORT_DELAY_STEP)] ? $::env(FIX_PORT_DELAY_STEP) : 18}]
+  foreach net [delay_early_port_registers $::env(FIX_PORT_DELAY_WINDOW) $step] {
+    add_net $net
+  }
 }
 if {$repair} {
   # A buffer that the repair takes out leaves its nets joined with no cell
@@ -198,8 +244,12 @@ if {$repair} {
       error "route fix: unknown repair step $step in FIX_REPAIR_STEPS"
     }
   }
+  # The slew and capacitance margins of the design repair, in percent
+  # (FIX_DESIGN_MARGIN, default 20): a repair for sign-off's last few slew
+  # misses takes a small one, so that only those nets change.
+  set design_margin [expr {[info exists ::env(FIX_DESIGN_MARGIN)] ? $::env(FIX_DESIGN_MARGIN) : 20}]
   if {"design" in $steps} {
-    repair_design -slew_margin 20 -cap_margin 20
+    repair_design -slew_margin $design_margin -cap_margin $design_margin
   }
   if {"setup" in $steps} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100
@@ -404,7 +454,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {$repair} {
+if {$repair || $edits} {
   lift_cells_off_engines
   detailed_placement
 }

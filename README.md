@@ -49,6 +49,13 @@ ps at FF on 539 endpoints and 16 slew pins. The route fix holds the other wires
 while it routes, and its router then misses the corner spacing rule
 against them; a check of its nets with every wire regular again is part
 of the stage (run 20).
+Two further ECO stages on the routed layout (`make TOP_ECO=1 ...`) start
+the late chains on flops near the mean, delay the early port registers'
+clocks, and repair slew and hold; on run 23's layout sign-off then read
+hold -0.2 ps at FF on one endpoint and port skew 62.6 ps on two
+registers, but 63 corner spacing violations between the nets they routed
+and the held ones failed its routing check, so they are not part of the
+build (run 24).
 Both levels were rebuilt from the committed files on a new machine in
 run 18: the engine's route and its whole sign-off repeat run 14's figures,
 and the run 16 top repeats its global and detailed route passes. Every
@@ -129,9 +136,11 @@ Every command runs from the project's root. The tests are run with
 | `make TOP_FIX_PORT_BUFFERS=1 TOP_FIX_SLEW_DRIVERS=1 ...` | the route fix also moves the buffers of output ports that miss setup beside their drivers, and gives the drivers of slew misses stronger masters (the check finds 342 and 2,911 violations on the run 16 top, run 20) |
 | `make TOP_SCAN_FIRST_AT_MEAN=0 TOP_GRT_HOLD_REPAIR=0 TOP_VT_SWAP=0 ...` | run 22's top: chains ordered by clock arrival alone, no hold repair on the global route, no threshold-voltage swap on the routed layout |
 | `make TOP_VT_SWAP=0 ...` | the top without the threshold-voltage swap stage (`12_vt_swap.odb` passes the routed layout through) |
+| `make TOP_ECO=1 ...` | two ECO stages on the swapped layout (`13_port_eco.odb`: the chains' first flops and the early port registers; `14_hold_eco.odb`: slew and hold repair), each routed with the other wires held; not part of the build: sign-off's hold at FF -0.2 ps on one endpoint and port skew 62.6 ps on two registers, but 63 corner spacing violations fail its routing check (run 24) |
+| `make TOP_ECO=1 TOP_ROUTE_CLEAN=1 ...` | also routes the ECO stages' check findings again with the other wires held, in up to 12 rounds (`15_route_clean.odb`; not run to its end, run 24) |
 | `make TOP_COEF_BUFFERS_FIRST=0 TOP_INPUT_BUFFER_CELL= TOP_PORT_BALANCE=0 TOP_SCAN_FIRST_AT_MEAN=0 TOP_GRT_HOLD_REPAIR=0 TOP_VT_SWAP=0 ...` | run 21's top (port buffers after the placer, BUFx2 inputs, the tree as built) |
 | `make TOP_FIX_REPAIR=1 TOP_FIX_REPAIR_STEPS=hold ...` | the route fix repairs hold alone on the routed layout before it routes (908 cells, no router violation after round 2, its check unfinished, run 22) |
-| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19); it extracts the parasitics in the session that saves its database, which drops the wires' patches (run 23) |
+| `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19); it extracts the parasitics in the session that saves its database, which drops the wires' patches (run 23), unless `FIX_SPEF` names a file extracted in a session of its own, as the ECO stages do |
 | `make top-eco` | the top's ECO, which also moves the cell at each violation of its first route, and the route after it (not part of the build: 145 violations after 20 passes, run 17) |
 | `python3 scripts/west_column_report.py DB [--def DEF]` | the top's west column: cell area by height, hold buffers by source, detoured nets, clock wire by layer |
 | `make rebuild`         | removes every build result, then runs `make cases signoff`    |
