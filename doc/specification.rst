@@ -616,7 +616,9 @@ parasitics extracted from the first. Each routes its nets with every
 other wire held. Sign-off of that layout met setup, read hold -0.2 ps at
 FF on one endpoint and a port register skew of 62.6 ps on two registers,
 but its routing check failed on 63 corner spacings between the nets
-that the stages routed and the held ones (run 24).
+that the stages routed and the held ones. Routed again without holding
+the others, those nets passed the rule, but ``core_clk`` was left open
+at its port pin (run 24).
 
 8. Modes, reset and test
 ========================

@@ -532,7 +532,8 @@ $(TOP_DIR)/reports-peco/12_vt_swap.spef: $(TOP_DIR)/12_vt_swap.odb flow/common/s
 	@mkdir -p $(dir $@)
 	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
 
-$(TOP_DIR)/13_port_eco.odb: $(TOP_DIR)/12_vt_swap.odb $(TOP_DIR)/reports-peco/12_vt_swap.spef $(TOP_DIR)/scan_chains.txt \
+$(TOP_DIR)/13_port_eco.odb: $(TOP_DIR)/12_vt_swap.odb $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/reports-peco/12_vt_swap.spef) \
+                            $(TOP_DIR)/scan_chains.txt \
                             flow/top/port_registers.tcl $(TOP_ECO_DEPS)
 ifeq ($(TOP_ECO),1)
 	@rm -f $(TOP_DIR)/scan_chains_final.txt
@@ -550,7 +551,8 @@ $(TOP_DIR)/reports-heco/13_port_eco.spef: $(TOP_DIR)/13_port_eco.odb flow/common
 	@mkdir -p $(dir $@)
 	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
 
-$(TOP_DIR)/14_hold_eco.odb: $(TOP_DIR)/13_port_eco.odb $(TOP_DIR)/reports-heco/13_port_eco.spef $(TOP_ECO_DEPS)
+# The parasitics are extracted only when the stages run.
+$(TOP_DIR)/14_hold_eco.odb: $(TOP_DIR)/13_port_eco.odb $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/reports-heco/13_port_eco.spef) $(TOP_ECO_DEPS)
 ifeq ($(TOP_ECO),1)
 	@mkdir -p $(TOP_DIR)/reports-heco && : > $(TOP_DIR)/reports-heco/none.rpt
 	$(call route_fix_recipe,$(TOP_DIR)/reports-heco,$(TOP_DIR)/hold_eco_nets.txt,$(TOP_HOLD_ECO_ENV),$(TOP_ECO_THREADS),$(TOP_FIX_CHECK_ROUNDS),$(TOP_FIX_ROUNDS))
@@ -572,8 +574,12 @@ endif
 # move those too, for up to TOP_CLEAN_ITER passes on TOP_CLEAN_THREADS
 # threads; only the named nets lose their wires (with the nets of every
 # gcell near a finding, 4,409 nets lost theirs for 85 findings). The
-# router's first pass then goes over the whole die. Without it the stage
-# passes the layout through.
+# router's first pass then goes over the whole die: on run 24's ECO layout
+# 1,274, 367, 351, 100, 10, 10 and 0 violations after passes 0 to 6, 1 h 9
+# min on 9 threads, and sign-off's routing rules passed, but core_clk,
+# which the stage did not name, was left open at its port pin beside the
+# west edge finding. Without TOP_ROUTE_CLEAN = 1 the stage passes the
+# layout through.
 TOP_ROUTE_CLEAN  ?= 0
 TOP_CLEAN_THREADS ?= 9
 TOP_CLEAN_ITER   ?= 20

@@ -113,8 +113,6 @@ routed and a neighbour that it held: as in run 20, the router did not
 hold the nets it routed to the corner spacing rule against the held
 wiring.
 
-CLEAN_RESULTS
-
 Sign-off of the ECO layout
 ==========================
 
@@ -122,7 +120,9 @@ Sign-off of the ECO layout
 ``make TOP_ECO=1 views`` (``15_route_clean.odb`` a copy of
 ``14_hold_eco.odb``), in ``build/signoff/top-run24``; drc in a run of its
 own (``build/signoff/top-run24-drc``). SIGNOFF FAIL: 24 checks pass,
-routing fails, slack, clocks and electrical are open. Key lines are in
+routing fails, slack, clocks and electrical are open; drc fails on the
+same corners (M2.S.6, corner-to-corner spacing on M2, 16 places; M3.S.6,
+45 places; on the deck's 303 of 1,512 windows, 55 minutes). Key lines are in
 ``runs/24_signoff_excerpt.txt``.
 
 .. table:: Sign-off, run 23 against run 24's ECO layout
@@ -138,6 +138,7 @@ routing fails, slack, clocks and electrical are open. Key lines are in
    slew at SS                     7 pins, 366.6 ps          7 pins, 347.6 ps (_33546_/A)
    slew at TT, FF                 2 pins                    1 pin (portbal_36/A)
    routing                        pass                      fail: 63 corner spacings
+   DRC (303 of 1,512 windows)     pass                      fail: M2.S.6 16, M3.S.6 45
    LVS, IR (VDD, VSS)             pass, 1.01%, 1.30%        pass, 1.01%, 1.30%
    power (TT workload)            366.4 mW                  366.4 mW
    cells placed, wire             36,786, 421,024 um        36,968, 421,577 um
@@ -158,6 +159,43 @@ The own checks on the ECO layout: the scan shift simulation passes on
 gate-level BIST passes in 2,577 cycles with all 66 macros, and the
 four-state simulation passes (RTL, engine and top netlists). Flat timing
 was not run on this layout.
+
+Routing the findings again
+==========================
+
+``make TOP_ECO=1 TOP_ROUTE_CLEAN=1`` (``15_route_clean.odb``, 9 threads)
+routes the nets named by the 85 findings again without holding the
+others, so that the router holds them to every rule against their
+neighbours. A first version also took the nets of every gcell near a
+finding (4,409 nets) and was stopped before its route; a first run with
+only the 119 named nets was stopped at 40% of the router's first pass (12
+minutes, 690 violations) to leave the cores to sign-off. Run again after
+sign-off, the router's first pass went over the whole die and left
+1,274 violations; the later passes worked only where violations stood:
+367, 351, 100, 10, 10 and 0 after passes 1 to 6, 1 h 8 min 47 s on 9
+threads, no cell moved. Its route check was stopped, and the layout went
+to sign-off (below). The netlist is the same as the ECO layout's, so the
+scan shift, gate-level BIST and four-state results above hold for it.
+
+``signoff run`` with every check but drc on ``make TOP_ECO=1
+TOP_ROUTE_CLEAN=1 views``, in ``build/signoff/top-run24c`` (drc was
+started beside it and stopped unfinished). The corner spacing
+violations are gone: the routing check's rules item passes. But
+``core_clk`` is open: its port pin on M6 at the west edge (0.288,
+138.256 um) does not reach ``clkdelay_4/A``, the first cell of the
+clock's input delay chain, so routing (opens), LVS (opens) and
+parasitics (``core_clk`` without parasitics at every corner) fail. The
+stage did not name the net, and it was connected on the ECO layout; its
+port lies beside the M4 finding between ``axi_rdata[203]`` and
+``axi_rdata[205]`` (0.132, 138.180 um), where the router's later passes,
+free to move regular wires, worked. With the clock's input wire missing from the
+parasitics the timing figures of this layout are not a fair reading:
+slack passed in every mode and corner (setup +3.2 ps, hold +2.7 ps at
+worst; the slack check fails only because its pending row has nothing
+left to cover), the port skew read 62.9 ps at SS on 3 registers
+(mean 673.9 ps), and slew 7 pins at SS (worst 347.5 ps at
+``_33546_/A``), 1 at TT and FF (``portbal_36/A``).
+
 
 Files
 =====

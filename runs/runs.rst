@@ -77,6 +77,8 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    24  top, chain heads, port delays  detail route -        -        -     -        0    41 nets held; check finds 11
    24  top, slew and hold repair      detail route -        -        +5.0  -        0    172 cells, 330 nets held; check finds 74
    24  top, ECO layout (TOP_ECO=1)    sign-off     +4.8     0        -0.2  0        63   port skew 62.6 ps, 2 regs; routing fails
+   24  top, findings routed unheld    detail route -        -        -     -        0    119 nets; 7 passes, 1 h 9 min on 9 threads
+   24  top, ECO layout, cleaned       sign-off     -        -        -     -        0    rules pass; core_clk open at its port
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -162,5 +164,6 @@ The records are:
   routed layout (chains started on flops near the mean, delay buffers for
   early port registers, then slew and hold repair), their sign-off (hold
   -0.2 ps at FF on one endpoint, port skew 62.6 ps on two registers, 63
-  corner spacing violations against held wiring) and the attempts to
-  route those again; not part of the build.
+  corner spacing violations against held wiring), and those nets routed
+  again without holding the others (rules pass, but ``core_clk`` left
+  open at its port); not part of the build.
