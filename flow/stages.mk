@@ -330,14 +330,40 @@ TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine_slow.clock flow/common/cts.tcl
 	$(call run_stage,$(TOP_ROUTE_ENV) INPUT_DB=$<,flow/common/cts.tcl)
 
-$(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl
-	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$<,flow/common/grt.tcl)
+# TOP_GRT_PORT_ECO = 1: the global route stage starts each scan chain whose
+# first flop lies more than TOP_GRT_CHAIN_WINDOW ps from the mean clock
+# arrival at SS on a flop near it, puts delay buffers ahead of the port
+# registers more than TOP_GRT_PORT_WINDOW ps early, and repairs hold again,
+# all on the global route's parasitics (flow/common/grt.tcl), so that the
+# edits route with the rest; it writes the chains to scan_chains_grt.txt
+# (a copy of scan_chains.txt with TOP_GRT_PORT_ECO = 0). Made on run 23's
+# routed layout by the ECO stages below, the same edits took sign-off's
+# port register skew from 109.8 to 62.6 ps (run 24). The windows are
+# narrower than there, since the global route's estimates stand further
+# from sign-off's parasitics. TOP_GRT_HOLD_MARGIN is the hold margin of
+# the repairs on the global route. At 10 ps they read +8.7 ps there and
+# sign-off -3.7 ps at FF on 14 endpoints (run 23). At 20 ps the repair
+# found 9,494 endpoints under the margin (15 ps: 4,839) and had added
+# about 5,300 buffers at its first legalization (run 25), so the margin
+# stays at 10 ps.
+TOP_GRT_PORT_ECO     ?= 1
+TOP_GRT_CHAIN_WINDOW ?= 35
+TOP_GRT_PORT_WINDOW  ?= 40
+TOP_GRT_HOLD_MARGIN  ?= 10
 
-# The top's detailed route takes most of the build, and runs alone, on 14
-# threads. With TOP_RUN16 = 1 it stops after twelve passes, from which on
+$(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl flow/top/port_registers.tcl
+	$(call run_stage,$(TOP_ROUTE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) \
+	  GRT_PORT_ECO=$(TOP_GRT_PORT_ECO) GRT_CHAIN_WINDOW=$(TOP_GRT_CHAIN_WINDOW) GRT_PORT_WINDOW=$(TOP_GRT_PORT_WINDOW) \
+	  GRT_CHAIN_OUT=$(TOP_DIR)/scan_chains_grt.txt,flow/common/grt.tcl)
+	@test -s $(TOP_DIR)/scan_chains_grt.txt || { echo "global route: no chain file written"; rm -f $@; exit 1; }
+
+$(TOP_DIR)/scan_chains_grt.txt: $(TOP_DIR)/9_grt.odb
+
+# The top's detailed route takes most of the build. The router's result
+# depends on the thread count, and run 23's route ran on 10. With TOP_RUN16 = 1 it stops after twelve passes, from which on
 # run 16's route held its last two violations (runs 16 and 17), and the
 # next stage mends what it leaves.
-TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_THREADS ?= 10
 TOP_ROUTE_END_ITER ?= $(if $(filter 1,$(TOP_RUN16)),12,$(ROUTE_END_ITER))
 
 $(TOP_DIR)/10_route.odb: $(TOP_DIR)/9_grt.odb flow/common/route.tcl
@@ -518,7 +544,7 @@ TOP_ECO_HOLD_MARGIN   ?= 5
 TOP_ECO_THREADS       ?= 8
 TOP_PORT_ECO_ENV = $(TOP_FIX_ENV) REPORT_DIR=$(TOP_DIR)/reports-peco FIX_DRC_REPORT=$(TOP_DIR)/reports-peco/none.rpt \
                    FIX_REPAIR=0 FIX_SPEF=$(TOP_DIR)/reports-peco/12_vt_swap.spef \
-                   FIX_CHAIN_FILE=$(TOP_DIR)/scan_chains.txt FIX_CHAIN_OUT=$(TOP_DIR)/scan_chains_final.txt \
+                   FIX_CHAIN_FILE=$(TOP_DIR)/scan_chains_grt.txt FIX_CHAIN_OUT=$(TOP_DIR)/scan_chains_final.txt \
                    FIX_CHAIN_WINDOW=$(TOP_ECO_CHAIN_WINDOW) FIX_PORT_DELAY_WINDOW=$(TOP_ECO_PORT_WINDOW) \
                    FIX_PORT_BUFFERS=0 FIX_SLEW_DRIVERS=0
 TOP_HOLD_ECO_ENV = $(TOP_FIX_ENV) REPORT_DIR=$(TOP_DIR)/reports-heco FIX_DRC_REPORT=$(TOP_DIR)/reports-heco/none.rpt \
@@ -533,7 +559,7 @@ $(TOP_DIR)/reports-peco/12_vt_swap.spef: $(TOP_DIR)/12_vt_swap.odb flow/common/s
 	$(call run_stage,$(TOP_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$< SPEF_FILE=$@,flow/common/spef.tcl)
 
 $(TOP_DIR)/13_port_eco.odb: $(TOP_DIR)/12_vt_swap.odb $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/reports-peco/12_vt_swap.spef) \
-                            $(TOP_DIR)/scan_chains.txt \
+                            $(TOP_DIR)/scan_chains_grt.txt \
                             flow/top/port_registers.tcl $(TOP_ECO_DEPS)
 ifeq ($(TOP_ECO),1)
 	@rm -f $(TOP_DIR)/scan_chains_final.txt
@@ -542,7 +568,7 @@ ifeq ($(TOP_ECO),1)
 	@test -s $(TOP_DIR)/scan_chains_final.txt || { echo "port eco: no chain file written"; rm -f $@; exit 1; }
 else
 	cp $< $@
-	cp $(TOP_DIR)/scan_chains.txt $(TOP_DIR)/scan_chains_final.txt
+	cp $(TOP_DIR)/scan_chains_grt.txt $(TOP_DIR)/scan_chains_final.txt
 endif
 
 $(TOP_DIR)/scan_chains_final.txt: $(TOP_DIR)/13_port_eco.odb

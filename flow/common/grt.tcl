@@ -80,17 +80,73 @@ if {[info exists ::env(REPAIR_ON_PLACEMENT)]} {
   # top whose route's parasitics then read -48.4 ps (TNS -49.2 ns) on the
   # count merge's column paths, and sign-off -50.9 ps at FF on 539
   # endpoints (run 22).
+  #
+  # GRT_HOLD_MARGIN (ps, HOLD_MARGIN if unset) is the margin of the repairs
+  # on the global route's parasitics. On run 23's top these read hold +8.7
+  # ps after the repair at 10 ps, and sign-off -3.7 ps at FF on the routed
+  # layout (the count merge's column paths, whose capturing clock arrives
+  # about 210 ps after the launching one, so that setup has room).
+  set grt_hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
   if {[info exists ::env(GRT_HOLD_REPAIR)] && $::env(GRT_HOLD_REPAIR)} {
     estimate_parasitics -global_routing
     report_worst_slack -min
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+    repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
     if {[sta::worst_slack_cmd min] < 0} {
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+      repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
     }
     lift_cells_off_engines
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
+  }
+  #
+  # GRT_PORT_ECO brings the port registers near the mean clock arrival on
+  # the global route's parasitics, ahead of the detailed route
+  # (flow/top/port_registers.tcl): each scan chain whose first flop lies
+  # more than GRT_CHAIN_WINDOW ps from the mean at SS starts on a flop near
+  # it, and each port register more than GRT_PORT_WINDOW ps early gets
+  # delay buffers ahead of its clock pin. Hold is then repaired again,
+  # which pads the chains' new scan paths. The chains go to GRT_CHAIN_OUT
+  # in their new order (a copy of SCAN_REORDER_FILE without the edits).
+  # On run 23's routed layout sign-off found five chains' first flops 105
+  # to 110 ps after the mean and 11 port registers 63 to 71 ps before it,
+  # against 62.5 ps; the same edits on the routed layout brought that to
+  # 62.6 ps on 2 registers, but their routes with the other wires held
+  # broke the corner spacing rule (run 24). Made here, they route with the
+  # rest.
+  if {[info exists ::env(GRT_CHAIN_OUT)]} {
+    if {[info exists ::env(GRT_PORT_ECO)] && $::env(GRT_PORT_ECO)} {
+      source $::env(FLOW_DIR)/top/port_registers.tcl
+      estimate_parasitics -global_routing
+      report_port_spread $::env(SCAN_REORDER_FILE)
+      global_route -start_incremental
+      move_chain_heads $::env(SCAN_REORDER_FILE) $::env(GRT_CHAIN_OUT) $::env(GRT_CHAIN_WINDOW)
+      delay_early_port_registers $::env(GRT_PORT_WINDOW) 18
+      lift_cells_off_engines
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $report_dir/congestion_port.rpt
+      estimate_parasitics -global_routing
+      report_worst_slack -min
+      global_route -start_incremental
+      repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+      if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+      }
+      # The last slew repair came before the hold buffers and the edits,
+      # so slew and capacitance are repaired once more, and hold after
+      # that if it fails again.
+      repair_design {*}$::design_margins
+      if {[sta::worst_slack_cmd min] < 0} {
+        repair_timing -hold -hold_margin $grt_hold_margin -max_buffer_percent 40
+      }
+      lift_cells_off_engines
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $report_dir/congestion_port_hold.rpt
+      estimate_parasitics -global_routing
+      report_port_spread $::env(GRT_CHAIN_OUT)
+    } else {
+      file copy -force $::env(SCAN_REORDER_FILE) $::env(GRT_CHAIN_OUT)
+    }
   }
 } elseif {![info exists ::env(ALLOW_CONGESTION)]} {
   # Repair moves and adds cells, so the routes are mended incrementally.

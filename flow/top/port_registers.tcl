@@ -285,3 +285,46 @@ proc delay_early_port_registers {window step} {
           $mean [llength $names] $early $window [dict size $groups]]
   return $changed
 }
+
+# ----------------------------------------------------------------------------
+# Spread of the port registers
+# ----------------------------------------------------------------------------
+# Prints the port registers' and the chains' first flops' clock arrivals
+# from the mean at the slow corner on the parasitics loaded: the latest,
+# the earliest, and how many lie more than `limit` ps from the mean
+# (sign-off's port skew limit is 5% of the period, 62.5 ps).
+proc report_port_spread {chain_file {limit 62.5}} {
+  lassign [chain_arrivals] arrival means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set names [port_path_register_names]
+  foreach chain [read_chain_file $chain_file] {
+    lappend names [lindex [dict get $chain flops] 0]
+  }
+  set late {"" -1e9}
+  set early {"" 1e9}
+  set over 0
+  set count 0
+  foreach name [lsort -unique $names] {
+    set key [string map {\\[ [ \\] ]} $name]
+    if {![dict exists $arrival $key]} {
+      continue
+    }
+    incr count
+    set off [expr {[dict get $arrival $key slow] * 1e12 - $mean}]
+    if {$off > [lindex $late 1]} {
+      set late [list $key $off]
+    }
+    if {$off < [lindex $early 1]} {
+      set early [list $key $off]
+    }
+    if {abs($off) > $limit} {
+      incr over
+    }
+  }
+  if {!$count} {
+    error "port spread: no port register has a clock arrival"
+  }
+  puts [format "port spread: mean %.1f ps at SS; %d port registers and chain heads, latest %+.1f ps (%s), earliest %+.1f ps (%s), %d beyond %.1f ps" \
+          $mean $count [lindex $late 1] [lindex $late 0] [lindex $early 1] [lindex $early 0] $over $limit]
+  return $over
+}
