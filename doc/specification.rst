@@ -620,6 +620,16 @@ that the stages routed and the held ones. Routed again without holding
 the others, those nets passed the rule, but ``core_clk`` was left open
 at its port pin (run 24).
 
+The same edits can be made in the global route stage instead
+(``TOP_GRT_PORT_ECO``), on the route's parasitics and ahead of the
+detailed route, so that their nets route with every other net: chains
+whose first flop lies more than 35 ps from the mean start on a flop near
+it, port registers more than 40 ps early get delay buffers, and hold,
+slew and capacitance are repaired again after them. The windows are
+narrower than on the routed layout, since the global route's estimates
+stand further from sign-off's parasitics. This form is judged on the
+global route only and is off by default (run 25).
+
 8. Modes, reset and test
 ========================
 
@@ -667,8 +677,9 @@ again. Nearly every scan path then runs from a later clock to an earlier
 one, which took the hold repair after the tree from 10,784 to 2,759
 buffers for 13 mm more scan wire (run 13). The top's final order, the
 hand-off chain definition of the final layout, is ``scan_chains_final.txt``:
-a copy of ``scan_chains.txt``, or with the ECO stages (``TOP_ECO = 1``)
-the order after they move the chains' first flops. Each flop's QN feeds
+a copy of ``scan_chains.txt``, or the order after the chains' first flops
+are moved by the global route stage (``TOP_GRT_PORT_ECO = 1``, which
+writes ``scan_chains_grt.txt``) or by the ECO stages (``TOP_ECO = 1``). Each flop's QN feeds
 the next flop's SI, so a chain inverts at every flop. The stitched lengths are listed below.
 
 .. table:: Scan chains

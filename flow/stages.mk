@@ -340,13 +340,15 @@ $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_
 # routed layout by the ECO stages below, the same edits took sign-off's
 # port register skew from 109.8 to 62.6 ps (run 24). The windows are
 # narrower than there, since the global route's estimates stand further
-# from sign-off's parasitics. TOP_GRT_HOLD_MARGIN is the hold margin of
-# the repairs on the global route. At 10 ps they read +8.7 ps there and
-# sign-off -3.7 ps at FF on 14 endpoints (run 23). At 20 ps the repair
-# found 9,494 endpoints under the margin (15 ps: 4,839) and had added
-# about 5,300 buffers at its first legalization (run 25), so the margin
-# stays at 10 ps.
-TOP_GRT_PORT_ECO     ?= 1
+# from sign-off's parasitics. The edits are judged on the global route
+# only and not yet routed in detail, so they are off by default and the
+# build's top stays run 23's (run 25). TOP_GRT_HOLD_MARGIN is the hold
+# margin of the repairs on the global route. At 10 ps they read +8.7 ps
+# there and sign-off -3.7 ps at FF on 14 endpoints (run 23). At 20 ps the
+# repair found 9,494 endpoints under the margin (10 ps: 4,411) and had
+# added about 5,300 buffers at its first legalization (run 25), so the
+# margin stays at 10 ps.
+TOP_GRT_PORT_ECO     ?= 0
 TOP_GRT_CHAIN_WINDOW ?= 35
 TOP_GRT_PORT_WINDOW  ?= 40
 TOP_GRT_HOLD_MARGIN  ?= 10

@@ -79,6 +79,8 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    24  top, ECO layout (TOP_ECO=1)    sign-off     +4.8     0        -0.2  0        63   port skew 62.6 ps, 2 regs; routing fails
    24  top, findings routed unheld    detail route -        -        -     -        0    119 nets; 7 passes, 1 h 9 min on 9 threads
    24  top, ECO layout, cleaned       sign-off     -        -        -     -        0    rules pass; core_clk open at its port
+   25  engine, rebuilt (new machine)  sign-off     +81.9    0        +2.0  0        0    same route passes as run 18; PASS
+   25  top, rebuilt to global route   global route -396.6   -        -59.5 -        -    as run 23; hold repair at 10/15/20 ps not ended
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -167,3 +169,8 @@ The records are:
   corner spacing violations against held wiring), and those nets routed
   again without holding the others (rules pass, but ``core_clk`` left
   open at its port); not part of the build.
+- ``25_rebuild_and_port_eco_at_global_route.rst``: both levels rebuilt
+  on a new machine (the engine's route and sign-off repeat, the top
+  repeats run 23 up to its global route), and run 24's port register
+  edits made in the global route stage instead; the top not routed in
+  detail.

@@ -60,7 +60,14 @@ net was left open at its port, so the stages are not part of the build
 (run 24).
 Both levels were rebuilt from the committed files on a new machine in
 run 18: the engine's route and its whole sign-off repeat run 14's figures,
-and the run 16 top repeats its global and detailed route passes. Every
+and the run 16 top repeats its global and detailed route passes. On
+another new machine in run 25 the engine again repeated its route passes
+and its sign-off (SIGNOFF PASS), and the top repeated run 23's stages up
+to its global route; that machine routed about half as fast, and the
+top's detailed route was not run. The same run moved run 24's edits of
+the port registers into the global route stage (`TOP_GRT_PORT_ECO`), so
+that they route with every other net; they are judged on the global
+route only and are off by default. Every
 check that is not met stands in `signoff/pending` with its figure, and the
 own checks in the same file under keys without a colon.
 
@@ -140,6 +147,7 @@ Every command runs from the project's root. The tests are run with
 | `make TOP_VT_SWAP=0 ...` | the top without the threshold-voltage swap stage (`12_vt_swap.odb` passes the routed layout through) |
 | `make TOP_ECO=1 ...` | two ECO stages on the swapped layout (`13_port_eco.odb`: the chains' first flops and the early port registers; `14_hold_eco.odb`: slew and hold repair), each routed with the other wires held; not part of the build: sign-off's hold at FF -0.2 ps on one endpoint and port skew 62.6 ps on two registers, but 63 corner spacing violations fail its routing check (run 24) |
 | `make TOP_ECO=1 TOP_ROUTE_CLEAN=1 ...` | also routes the nets named by the ECO stages' check findings again without holding the others (`15_route_clean.odb`, 1 h 9 min): the corner spacings go, but `core_clk` is left open at its port pin (run 24) |
+| `make TOP_GRT_PORT_ECO=1 ...` | the global route stage also starts the chains whose first flop lies over 35 ps from the mean clock arrival on a flop near it, delays the port registers over 40 ps early, and repairs hold and slew again, on the route's parasitics (`scan_chains_grt.txt`); judged at global route, not routed in detail (run 25) |
 | `make TOP_COEF_BUFFERS_FIRST=0 TOP_INPUT_BUFFER_CELL= TOP_PORT_BALANCE=0 TOP_SCAN_FIRST_AT_MEAN=0 TOP_GRT_HOLD_REPAIR=0 TOP_VT_SWAP=0 ...` | run 21's top (port buffers after the placer, BUFx2 inputs, the tree as built) |
 | `make TOP_FIX_REPAIR=1 TOP_FIX_REPAIR_STEPS=hold ...` | the route fix repairs hold alone on the routed layout before it routes (908 cells, no router violation after round 2, its check unfinished, run 22) |
 | `make TOP_FIX_REPAIR=1 ...` | the route fix stage (`11_route_fix.odb`) also repairs slew, setup and hold on the routed layout's parasitics before it routes (104 violations left after its first round, run 19); it extracts the parasitics in the session that saves its database, which drops the wires' patches (run 23), unless `FIX_SPEF` names a file extracted in a session of its own, as the ECO stages do |
@@ -162,4 +170,5 @@ beside a 7-thread route fix and flat timing, and 15 min 42 s at commit
 15 min 4 s at commit f349dfa at low priority beside flat timing, 15 min
 58 s at commit 6fa19de at low priority beside drc and flat timing, and
 18 min 24 s at commit 2159e54 at low priority beside a 9-thread detailed
-route and drc.
+route and drc, and 21 min 50 s at commit 5fc0cb5 at low priority beside
+three global route stages on a slower new machine.
