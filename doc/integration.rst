@@ -30,12 +30,14 @@ this block does not decode modes. The front end must:
 - write each tile column's partition at a 64-byte aligned address, padded
   with zero bytes to a multiple of 64 bytes;
 - load the probability, scan and Pareto tables and the per-segment
-  quantizers before the first tile that uses them, and again after every
-  BIST run, which leaves every memory at zero;
+  quantizers before the first tile that uses them, and the tables again
+  after every BIST run, which leaves every memory at zero;
 - place both raster neighbors of each scan position before it in every
   scan table;
 - send END_OF_FRAME after the last tile start of a frame and read the 576
-  COUNT records, adding the SPILL records of that frame to them.
+  COUNT records, adding the SPILL records of that frame to them, and read
+  the count stream while tiles decode too, because a blocked count stream
+  stalls decoding and END_OF_FRAME waits for every tile to end.
 
 3. Clock and reset
 ==================

@@ -3,9 +3,9 @@
    interface.rst : ports, packets, records and registers of cdec_top
    ===========================================================================
 
-##############################
+###############################
 Spurge-CDEC interface datasheet
-##############################
+###############################
 
 1. Overview
 ===========
@@ -91,8 +91,9 @@ pin rises is therefore held, not lost, and is accepted once the port opens.
 A reset in mid-traffic discards every coefficient beat, count record,
 configuration word and read beat that has not completed its handshake at a
 port, clears every engine's count memories, and leaves the probability,
-scan and Pareto memories and the quantizer registers as they were. The
-probability cache is invalidated, so the next tile reloads it.
+scan and Pareto memories and the quantizer registers as they were. A packet
+cut by a reset has no effect. The probability cache is invalidated, so the
+next tile reloads it.
 
 4. Configuration link
 =====================
@@ -124,7 +125,9 @@ TABLE_ROW is reserved, and its four payload words are accepted and dropped.
 Mask bits of engines that are not built are ignored, and a TILE_START for
 such an engine is accepted and dropped. Quantizer kinds are
 0 luma DC, 1 luma AC, 2 chroma DC and 3 chroma AC. A TILE_START address has
-bits [5:0] at zero, and the burst count is in units of 64 bytes.
+bits [5:0] at zero, and the burst count is in units of 64 bytes. Header and
+payload bits that no field uses, and row bits beyond a table's layout, are
+ignored.
 
 4.2 Ordering and holds
 ----------------------
@@ -133,12 +136,15 @@ Packets take effect in the order received. The decoder holds a packet, with
 ``config_ready`` low, until it can take effect. It examines each header while
 ``config_ready`` is low and raises ``config_ready`` in the next cycle only if
 the packet can take effect, so the header of a held packet is not accepted,
-and each header takes at least two cycles of the link. Payload words are
-accepted one a cycle. The hold conditions are listed below. An engine is
+and each header takes at least two cycles of the link. A header that
+nothing holds is accepted in its second cycle, or in its third after a
+TABLE_ROW of tables 0 to 2, whose row is written in between. Payload words
+are accepted one a cycle. The hold conditions are listed below. An engine is
 busy from the cycle its TILE_START header is accepted, and from reset, until
 the top has received the engine's tile-done pulse and every read beat still
 outstanding for it has returned. BIST runs from the acceptance of
-BIST_START until its record has been passed to the count stream, and the
+BIST_START until the count merge has taken its record, which can be before
+the record's transfer at the count port, and the
 merge runs from the acceptance of END_OF_FRAME until the 576th COUNT record
 has been transferred on the count port.
 
@@ -176,7 +182,9 @@ The beat's data and every later beat of that tile are discarded, and the
 engine receives one error word after the words of its earlier beats. When a
 tile ends for any reason, the arbiter issues no more bursts for it, discards
 the beats still to come for it, and releases the engine only when none is
-outstanding, so no beat of an old tile reaches the next one.
+outstanding, so no beat of an old tile reaches the next one. A burst that
+the engine asked for just before its tile ended may still be issued, within
+the burst count, and its beats are discarded.
 
 ``axi_rready`` is low only while the two-entry read buffer is full.
 
@@ -184,7 +192,8 @@ outstanding, so no beat of an old tile reaches the next one.
 ======================
 
 Each engine has its own stream. A transform block is sent as one COEF beat
-for each nonzero coefficient, in decoding order, followed by one BLOCK beat.
+for each nonzero token, also where its dequantized value is 0, in decoding
+order, followed by one BLOCK beat.
 Each tile ends with one TILE_END beat. Unused bits are zero.
 
 .. table:: Coefficient beat formats
@@ -225,6 +234,8 @@ The count stream carries the records listed below, one per transfer.
                            zero for engines that are not built
    ============ ========== ====================================================================
 
+Unused bits are zero.
+
 Counter kinds are 0 zero token, 1 one token, 2 token of two or more, 3 end
 of block, and 4 more-coefficients check (one count for every decision at
 tree node 0). Context ``k`` is ``set x 36 + band x 6 + ctx``, where
@@ -256,7 +267,8 @@ BIST record, whose pass bit is 1 when no macro failed, less than 40,000
 cycles after the packet is accepted (about 2,600 cycles).
 
 BIST leaves every macro at zero. The count memories are therefore clear,
-and the probability, scan and Pareto tables must be loaded again.
+and the probability, scan and Pareto tables must be loaded again. The
+quantizer registers keep their values.
 
 While ``test_mode`` is high, every macro pin is held inactive, also during a
 BIST run. A run in which ``test_mode`` is high long enough to skip a write
@@ -382,7 +394,8 @@ compare of the run is in ``bist_fail`` by the time ``bist_done`` is high.
 The controller sends one command a cycle. ``active`` rises with the first
 write of the run. The end command has operation valid at 0 and follows the
 last read. ``active`` falls once every engine's ``bist_done`` has returned and
-the BIST record has been passed to the count stream.
+the count merge has taken the BIST record, which can be before the record's
+transfer at the count port.
 
 9.4 Engine count records
 ------------------------
@@ -421,4 +434,5 @@ with their outcome.
    two increments of one counter in consecutive cycles     both counted (pending sums are forwarded)
    probability memory write and the cache                  the cache is invalidated and reloaded at the next block
    BIST_START while a tile decodes or the merge runs       held until every engine is idle and the merge ends
+   BIST_START while SPILL or TILE_ERROR records are queued not held; those records and the BIST record in free order
    ======================================================= ============================================

@@ -127,8 +127,8 @@ After a block, the above and left flags over its extent are set to 1 if it
 decoded at least one scan position and to 0 otherwise (and for a skipped
 block). A tile start clears all flags, and the left flags of all planes are
 also cleared when a luma block's ``y4 >> 4`` differs from the last luma
-block's. The check is made after the luma block's header and before its
-first context. A tile start sets the remembered superblock row to 0, so the
+block's. The check is made for every luma block, skipped or not, after its
+header and before its first context. A tile start sets the remembered superblock row to 0, so the
 first luma block of a tile clears the left flags only when its ``y4 >> 4``
 is not 0.
 
