@@ -23,6 +23,7 @@ cases:
 test:
 	$(SIGNOFF) run signoff/cdec_engine.toml -j 4 --only lock,design,bench,coverage --out build/signoff/engine-test
 	$(SIGNOFF) run signoff/cdec_top.toml -j 4 --only lock,design,bench,coverage --out build/signoff/top-test
+	$(MAKE) --no-print-directory bench-engines
 
 mutants: mutants-engine mutants-top
 

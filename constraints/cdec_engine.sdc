@@ -40,32 +40,26 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x
 # Mode
 # ============================================================================
 
-# The collar select flops are found by name. Synthesis merges the equal
-# selects of the eleven collars, so one or more flops may stand for them.
-# A select taken from QN is held at the inverse value.
-proc hold_collars {select} {
-    set flops [get_cells {*u_collar.bist_select*}]
-    foreach pin [get_pins -of_objects $flops -filter "direction == output"] {
-        set inverted [expr {[get_property $pin lib_pin_name] eq "QN"}]
-        # Collar select held for the mode, on the flop output
-        set_case_analysis [expr {$select ^ $inverted}] $pin
-    }
-}
-
 if {$mode eq "func"} {
     # Scan and test logic idle in functional operation
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports test_scan_en]
-    # Collars pass the functional inputs to the macros
-    hold_collars 0
+
+    # Collars pass the functional inputs to the macros. The select flops are
+    # found by name, since synthesis merges the equal selects of the eleven
+    # collars into one or more flops. A select taken from QN is held at 1.
+    foreach pin [get_pins -of_objects [get_cells {*u_collar.bist_select*}] -filter "direction == output"] {
+        set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN"}] $pin
+    }
 }
 
+# The collar select is left free in BIST mode. It is loaded on the same edge
+# as the run's first write and switches every macro input of the engine, so
+# its paths through the collar multiplexers are timed in this mode.
 if {$mode eq "bist"} {
     # Scan and test logic idle while BIST runs at speed
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports test_scan_en]
-    # Collars pass the BIST bus to the macros
-    hold_collars 1
 }
 
 if {$mode eq "flow"} {

@@ -89,9 +89,10 @@ if {$mode eq "shift"} {
 # Reset
 # ----------------------------------------------------------------------------
 
-# core_rst_n is asynchronous to core_clk. It reaches the synchronizer and,
-# through one gate each, the valid and ready outputs, so it has a one-period
-# bound instead of an input delay, and no hold check.
+# core_rst_n is asynchronous to core_clk. It reaches the synchronizer, the
+# valid and ready outputs through one gate each, and the configuration
+# decoder's word acceptance, which must follow config_ready at the port. It
+# has a one-period bound instead of an input delay, and no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

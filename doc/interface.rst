@@ -77,13 +77,16 @@ order, and the block accepts interleaved read data of different IDs.
 ``core_rst_n`` resets the whole block and is also the reset of the AXI port,
 as AXI defines it: the AXI slave abandons outstanding reads while it is low.
 The pin must stay low for at least 16 cycles of ``core_clk``. It is
-synchronized by two flip-flops and then distributed to the engines through
-three register stages.
+synchronized by two flip-flops and then distributed through three register
+stages to the top's units and to the engines of spine column 0, and through
+``c`` more to the engines of column ``c`` (section 9.1). A configuration
+write therefore reaches every engine ahead of its reset.
 
 The valid and ready outputs of every top-level port (``axi_arvalid``,
 ``axi_rready``, ``config_ready``, ``count_valid`` and ``coef_valid``) are low
 in every cycle in which ``core_rst_n`` is low, including the cycles before
-the synchronized reset takes effect. After ``core_rst_n`` rises they stay low
+the synchronized reset takes effect. The transfer at a rising edge inside
+whose setup and hold window the pin falls is undefined. After ``core_rst_n`` rises they stay low
 until every engine has left reset and cleared its count memories, which
 takes at most 160 cycles. A transfer offered in the first cycle after the
 pin rises is therefore held, not lost, and is accepted once the port opens.

@@ -641,16 +641,29 @@ The block has three modes, named as below in every constraint and limit.
    Mode   core_clk   Held by case analysis
    ====== ========== ======================================================
    func   1.25 ns    test_mode 0, test_scan_en 0, collar select 0
-   bist   1.25 ns    test_mode 0, test_scan_en 0, collar select 1
+   bist   1.25 ns    test_mode 0, test_scan_en 0
    shift  5.0 ns     test_mode 1, test_scan_en 1
    ====== ========== ======================================================
+
+The collar select is not held in BIST mode. Each collar loads it on the
+edge that brings the run's first write, and clears it when ``active``
+falls, so its paths through the collar multiplexers to every macro pin
+are timed for setup and hold in that mode, together with the BIST and
+functional paths.
 
 Flops are reset synchronously or not at all, because the scan flops of the
 library have no asynchronous reset. ``core_rst_n`` is synchronized by two
 flops, which ``test_mode`` bypasses so that scan controls the reset, and is
-then distributed through three register stages to the engines, which
-register it once more. Each engine writes zero to its 116 count rows after
-reset, and the top's ports open only when every engine has done so.
+then distributed through three register stages to the top's units and to
+the engines of spine column 0. The engines of column ``c`` take ``c`` more
+stages, because a configuration write reaches them after ``c + 1`` spine
+stages, and every engine registers the reset once more. A write that
+completed at the port before the pin fell therefore reaches its engines
+ahead of their reset. The configuration decoder takes a word only while
+``config_ready`` is high at the port, where the raw pin gates it, so a word
+left on the link across a reset is never taken. Each engine writes zero to
+its 116 count rows after reset, and the top's ports open only when every
+engine has done so.
 
 The memory BIST runs March C- over all macros in parallel from one
 controller in the west column. Its command bus is pipelined through the

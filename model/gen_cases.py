@@ -5,6 +5,7 @@
 
 import argparse
 import copy
+import functools
 import os
 import random
 import shutil
@@ -14,8 +15,8 @@ import zlib
 from engine_model import (Block, Engine, KINDS, beat_type, bytes_to_words, quant_writes,
                           table_writes)
 from partition_encoder import PartitionEncoder, encode_partition
-from top_model import (ENGINES, Top, bist_start_packet, end_of_frame_packet, quant_packet,
-                       table_packets, table_row_packet, tile_start_packet)
+from top_model import (ENGINES, Top, bist_start_packet, cut_packet_taken, end_of_frame_packet,
+                       quant_packet, table_packets, table_row_packet, tile_start_packet)
 import tables as tb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -29,6 +30,7 @@ OP_DUMP = 4
 OP_RESET = 5
 OP_BUSERROR = 6
 OP_END = 7
+OP_LINK_RESET = 8
 
 # ----------------------------------------------------------------------------
 # Files
@@ -631,6 +633,8 @@ class TopCase:
         self.top = Top(engines, self.memory)
         self.engine_tables = [None] * engines
         self.junk = random.Random(zlib.crc32(name.encode()))
+        self.shadow = None
+        self.changed = []
 
     def send(self, words):
         self.program.append((OP_CONFIG, len(self.packets), len(words)))
@@ -712,6 +716,53 @@ class TopCase:
     def reset(self, delay, length):
         self.program.append((OP_RESET, delay, length))
         self.top.reset()
+
+    def link_reset(self, words, cut, offset, hold=0, low=16, resume=None):
+        """Send words in one link step with a reset tied to word cut.
+
+        A positive offset drops the pin that many ps after the edge that
+        takes word cut, a negative one before the edge that would take it,
+        with the word held for hold cycles. Sending resumes at word resume.
+        The shadow takes the other outcome of the packet under the cut, so
+        the next probe can show that its tiles tell the two apart.
+        """
+        if resume is None:
+            resume = len(words)
+        taken = cut_packet_taken(words, cut, offset)
+        base = len(self.packets)
+        assert self.top.link_words == base
+        self.program.append((OP_LINK_RESET, base + cut, offset & 0xFFFFFFFF, hold << 16 | low,
+                             base + resume))
+        self.program.append((OP_CONFIG, base, len(words)))
+        self.packets += words
+        self.shadow = self.top.shadow()
+        self.top.send_with_reset(words, cut, taken, resume)
+        self.shadow.send_with_reset(words, cut, not taken, resume)
+        pairs = zip(self.top.engines, self.shadow.engines)
+        self.changed = [ours.index for ours, other in pairs if engine_state(ours) != engine_state(other)]
+        return self.changed
+
+    def probe(self, tag, rng):
+        """A probe tile on every engine, whose beats must differ where the shadow differs."""
+        entries = []
+        for engine in self.top.engines:
+            self.engine_tables[engine.index] = memory_tables(engine)
+            entries.append((engine.index, tag + engine.index, probe_blocks(rng), {}))
+        first_tile = len(self.top.tiles)
+        first_word = len(self.packets)
+        self.tiles(entries)
+        self.wait()
+        if self.shadow is None:
+            return
+        self.shadow.link_words = first_word
+        self.shadow.send(self.packets[first_word:])
+        shadow_tiles = self.shadow.tiles[-len(entries):]
+        for (_, index, ours), (_, _, other) in zip(self.top.tiles[first_tile:], shadow_tiles):
+            if index in self.changed:
+                assert ours.beats != other.beats, \
+                    f"{self.name}: tile {ours.tag:#x} decodes alike with and without the cut packet"
+        self.shadow = None
+        self.changed = []
 
     def write(self, root):
         self.program.append((OP_END,))
@@ -928,12 +979,185 @@ def top_counters():
 
 
 # ----------------------------------------------------------------------------
+# Resets tied to link words
+# ----------------------------------------------------------------------------
+
+QUANT_OLD = 482
+QUANT_NEW = 10154
+
+# 4x4 default scan with c = 13 and 14 swapped, a valid order whose row 0
+# matches the standard one
+SWAPPED_SCAN = (0, 1, 4, 2, 5, 8, 6, 12, 9, 13, 3, 7, 10, 14, 11, 15)
+
+
+def memory_tables(engine):
+    """The rows an engine holds, as a table set for the partition writer."""
+    view = tb.Tables.__new__(tb.Tables)
+    view.prob_rows = engine.prob_memory[:tb.PROB_ROWS]
+    view.scan_rows = engine.scan_memory[:tb.SCAN_ROWS]
+    view.pareto_rows = engine.pareto_memory[:tb.PARETO_ROWS]
+    return view
+
+
+def engine_state(engine):
+    return engine.prob_memory, engine.scan_memory, engine.pareto_memory, engine.quant_next
+
+
+def probe_blocks(rng):
+    """One 4x4 luma intra block of segment 0: a category 2 token at c = 0,
+    which reads probability row 0, Pareto row p2 - 1 of context 0 and the
+    luma DC quantizer, then 15 ONE tokens along the default scan."""
+    block = make_block(rng, Layout(rng), 0, 0, count=0)
+    block.coefficients = [8] + [1] * 15
+    return [block]
+
+
+class ResetWrites:
+    """Packets that change what the probe reads, each against the engine given."""
+
+    def __init__(self, tables):
+        self.tables = tables
+        self.fresh_row = tb.Tables(probability_seed=41).prob_rows[0]
+        scans = dict(tables.scans)
+        scans[(0, tb.DEFAULT_SCAN)] = list(SWAPPED_SCAN)
+        tb.check_scan(0, tb.DEFAULT_SCAN, SWAPPED_SCAN)
+        self.swapped_rows = tb.scan_rows(scans)[:2]
+
+    def scan(self, engine, mask):
+        rows = self.swapped_rows
+        if engine.scan_memory[:2] == rows:
+            rows = self.tables.scan_rows[:2]
+        return table_row_packet(mask, 1, 0, rows[0]) + table_row_packet(mask, 1, 1, rows[1])
+
+    def probability(self, engine, mask):
+        row = self.fresh_row
+        if engine.prob_memory[0] == row:
+            row = self.tables.prob_rows[0]
+        return table_row_packet(mask, 0, 0, row)
+
+    def pareto(self, engine, mask):
+        index = engine.node_probabilities(0)[2] - 1
+        row = self.tables.pareto_rows[index]
+        if engine.pareto_memory[index] == row:
+            row = self.tables.pareto_rows[(index + 128) % tb.PARETO_ROWS]
+        return table_row_packet(mask, 2, index, row)
+
+    def quant(self, engine, mask, index=0):
+        value = QUANT_NEW if engine.quant_next[index] == QUANT_OLD else QUANT_OLD
+        return quant_packet(mask, index, value)
+
+
+def reset_setup(name, engines):
+    tables = tb.Tables()
+    case = TopCase(name, engines)
+    case.load_tables(tables)
+    values = standard_quantizers()
+    values[0] = QUANT_OLD
+    case.quantizers(values)
+    return case, tables
+
+
+EDGE_OFFSETS = (1, 200, 625, 1240)
+
+
+def top_reset_edge(engines):
+    """Writes whose last word is taken just before the pin falls."""
+    rng = random.Random(1900 + engines)
+    case, tables = reset_setup(f"reset_edge_e{engines}", engines)
+    writes = ResetWrites(tables)
+    column = (engines - 1) // 2
+    far = [engine for engine in range(engines) if engine // 2 == column]
+    far_mask = sum(1 << engine for engine in far)
+    last = case.top.engines[-1]
+    tag = 0x1900
+
+    def tile_start(mask):
+        engine = far[(tag >> 4) % len(far)]
+        case.engine_tables[engine] = memory_tables(case.top.engines[engine])
+        words, _ = case.tile_packet(engine, tag | 0xF, probe_blocks(rng))
+        return words
+
+    # Probability rows go to every engine, so that context 0 reads the same
+    # Pareto row everywhere
+    kinds = (
+        ("scan", lambda mask: writes.scan(last, mask), True),
+        ("probability", lambda mask: writes.probability(last, 0xFF), False),
+        ("pareto", lambda mask: writes.pareto(last, mask), True),
+        ("quant", lambda mask: writes.quant(last, mask), True),
+        ("tile_start", tile_start, False),
+        ("end_of_frame", lambda mask: end_of_frame_packet(), False),
+    )
+    for kind, packet, column_only in kinds:
+        for step, offset in enumerate(EDGE_OFFSETS):
+            mask = far_mask if column_only and step % 2 == 0 else 0xFF
+            words = packet(mask)
+            changed = case.link_reset(words, len(words) - 1, offset)
+            if kind in ("scan", "probability", "pareto", "quant"):
+                assert set(far) <= set(changed), f"{kind} write leaves the far column as it was"
+            if kind == "tile_start":
+                link_index, _, result = case.top.tiles[-1]
+                case.program.insert(-2, (OP_TILE, link_index, 0, 0, result.decisions))
+            if kind == "end_of_frame":
+                case.program.append((OP_DUMP, len(case.top.frames) - 1))
+            case.probe(tag, rng)
+            tag += 0x10
+    case.end_of_frame()
+    return case
+
+
+def top_reset_held(engines):
+    """Words held on the link across a reset, never sent again."""
+    rng = random.Random(2000 + engines)
+    case, tables = reset_setup(f"reset_held_e{engines}", engines)
+    writes = ResetWrites(tables)
+    first = case.top.engines[0]
+    tag = 0x2000
+
+    def quant():
+        return writes.quant(first, 0xFF)
+
+    def probability():
+        return writes.probability(first, 0xFF)
+
+    def pareto():
+        return writes.pareto(first, 0xFF)
+
+    def scan():
+        return writes.scan(first, 0xFF)
+
+    # Packets, index of the held word among them, offset in ps, hold cycles
+    # and the index sending resumes at
+    scenarios = (
+        (quant, 1, -300, 16, None),
+        (quant, 1, -1, 1, None),
+        (quant, 1, -600, 5, None),
+        (probability, 4, -300, 16, None),
+        (probability, 4, -600, 3, None),
+        (probability, 3, -300, 16, None),
+        (lambda: probability() + writes.quant(first, 0xFF, index=1), 2, -300, 16, 5),
+        (lambda: pareto() + scan(), 1, -300, 16, 3),
+        (scan, 9, -200, 4, None),
+        (lambda: quant() + probability(), 0, -300, 16, 2),
+        (pareto, 2, -300, 16, None),
+    )
+    for packet, cut, offset, hold, resume in scenarios:
+        changed = case.link_reset(packet(), cut, offset, hold=hold, resume=resume)
+        assert changed == list(range(engines)), "held packet would not change every engine"
+        case.probe(tag, rng)
+        tag += 0x10
+    case.end_of_frame()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 ENGINE_CASES = (engine_basic, engine_workload, engine_zero_runs, engine_segments, engine_frames,
                 engine_spill, engine_queue, engine_errors, engine_reset)
-TOP_CASES = (top_workload, top_merge, top_bist, top_errors, top_config_hold, top_reset, top_counters)
+TOP_CASES = (top_workload, top_merge, top_bist, top_errors, top_config_hold, top_reset, top_counters,
+             functools.partial(top_reset_edge, 7), functools.partial(top_reset_edge, 8),
+             functools.partial(top_reset_held, 6), functools.partial(top_reset_held, 8))
 
 
 def folder_size(folder):

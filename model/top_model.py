@@ -2,6 +2,8 @@
 # top_model.py : reference model of cdec_top, in link order
 # ============================================================================
 
+import copy
+
 from engine_model import Engine, KINDS, bytes_to_words
 import tables as tb
 
@@ -50,6 +52,36 @@ def end_of_frame_packet():
 
 def bist_start_packet():
     return [OP_BIST_START << 28]
+
+
+def packet_length(header):
+    """Words of the packet that starts with header, the header included."""
+    opcode = header >> 28
+    if opcode == OP_TABLE_ROW:
+        return 1 + TABLE_WORDS[(header >> 16) & 3]
+    if opcode == OP_QUANT:
+        return 2
+    if opcode == OP_TILE_START:
+        return 3
+    return 1
+
+
+def packet_bounds(words):
+    """(first, end) word indices of each packet in a list of whole packets."""
+    bounds = []
+    start = 0
+    while start < len(words):
+        bounds.append((start, start + packet_length(words[start])))
+        start = bounds[-1][1]
+    assert start == len(words), "link step ends inside a packet"
+    return bounds
+
+
+def cut_packet_taken(words, cut, offset):
+    """Whether the packet holding word cut takes effect when the reset pin
+    falls offset ps after (positive) or before (negative) that word's edge."""
+    end = next(end for first, end in packet_bounds(words) if first <= cut < end)
+    return offset > 0 and cut == end - 1
 
 
 def table_packets(tables, mask=0xFF, prob_rows=None, scan_rows=None, pareto_rows=None):
@@ -118,27 +150,20 @@ class Top:
             header = words[position]
             opcode = header >> 28
             link_index = self.link_words + position
+            length = packet_length(header)
             if opcode == OP_TABLE_ROW:
-                table = (header >> 16) & 3
-                length = 1 + TABLE_WORDS[table]
-                if table < 3:
+                if (header >> 16) & 3 < 3:
                     self._table_row(header, words[position + 1:position + length])
             elif opcode == OP_QUANT:
-                length = 2
                 mask = (header >> 20) & 0xFF
                 for engine in self._engines_in(mask):
                     engine.write(0x400 + (header & 0x1F), words[position + 1])
             elif opcode == OP_TILE_START:
-                length = 3
                 self._tile_start(header, words[position + 1], words[position + 2], link_index)
             elif opcode == OP_END_OF_FRAME:
-                length = 1
                 self._end_of_frame()
             elif opcode == OP_BIST_START:
-                length = 1
                 self._bist()
-            else:
-                length = 1
             position += length
         assert position == len(words), "packet cut by the end of a link step"
         self.link_words += len(words)
@@ -207,6 +232,29 @@ class Top:
             engine.pareto_memory = [0] * 256
             engine.reset()
         self.records.append(bist_record())
+
+    def send_with_reset(self, words, cut, taken, resume):
+        """Apply a link step in which a reset cuts word cut, then resume at word resume.
+
+        The packets before the one holding word cut take effect, that one
+        only when taken, and the words between it and resume are never sent.
+        """
+        base = self.link_words
+        bounds = packet_bounds(words)
+        first, end = next((start, end) for start, end in bounds if start <= cut < end)
+        assert resume > cut and (resume == len(words) or resume in [start for start, _ in bounds])
+        self.send(words[:end if taken else first])
+        self.reset()
+        self.link_words = base + resume
+        self.send(words[resume:])
+
+    def shadow(self):
+        """A copy of the engines over the same memory image, for what-if decoding."""
+        other = Top(len(self.engines), self.memory)
+        other.engines = copy.deepcopy(self.engines)
+        other.bus_errors = set(self.bus_errors)
+        other.link_words = self.link_words
+        return other
 
     def reset(self):
         """Core reset: counts and running totals cleared, tables and quantizers kept."""

@@ -84,6 +84,17 @@ output_ns = [0.0, 2.5]
 # Crossings
 # ============================================================================
 
+# The configuration decoder takes a word on config_ready as the port shows
+# it, gated by the raw pin, so that it keeps exactly the words whose
+# handshake completed before a reset. This entry comes first, so that it
+# takes those paths.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_config_decoder.*"]
+modes  = ["func", "bist"]
+reason = "the decoder takes a configuration word on the port's own ready, which the raw pin gates, so that only words whose handshake completed before a reset are kept; the transfer at an edge inside whose setup and hold window the pin falls is undefined at the port, and the synchronized reset clears the decoder five edges later"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]

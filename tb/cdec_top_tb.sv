@@ -8,7 +8,11 @@ module cdec_top_tb;
 
   import bench_pkg::*;
 
+`ifdef BENCH_ENGINES
+  localparam int ENGINES        = `BENCH_ENGINES;
+`else
   localparam int ENGINES        = 6;
+`endif
   localparam int PROGRAM_WORDS  = 1 << 16;
   localparam int PACKET_WORDS   = 1 << 18;
   localparam int COEF_BEATS     = 1 << 16;
@@ -25,13 +29,14 @@ module cdec_top_tb;
   localparam int MERGE_LIMIT    = 700;
   localparam int BIST_LIMIT     = 40000;
 
-  localparam int OP_CONFIG   = 1;
-  localparam int OP_TILE     = 2;
-  localparam int OP_WAIT     = 3;
-  localparam int OP_DUMP     = 4;
-  localparam int OP_RESET    = 5;
-  localparam int OP_BUSERROR = 6;
-  localparam int OP_END      = 7;
+  localparam int OP_CONFIG     = 1;
+  localparam int OP_TILE       = 2;
+  localparam int OP_WAIT       = 3;
+  localparam int OP_DUMP       = 4;
+  localparam int OP_RESET      = 5;
+  localparam int OP_BUSERROR   = 6;
+  localparam int OP_END        = 7;
+  localparam int OP_LINK_RESET = 8;
 
   localparam logic [3:0] PACKET_TABLE_ROW    = 4'd1;
   localparam logic [3:0] PACKET_QUANT        = 4'd2;
@@ -79,7 +84,13 @@ module cdec_top_tb;
   logic [31:0]            test_scan_in = '0;
   logic [31:0]            test_scan_out;
 
-  cdec_top dut (
+  // The engine count is overridden only for the runs that ask for it, so
+  // the plain build keeps the design's own parameters
+  cdec_top
+`ifdef BENCH_ENGINES
+    #(.ENGINES (`BENCH_ENGINES))
+`endif
+  dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .axi_arid      (axi_arid),
@@ -191,6 +202,13 @@ module cdec_top_tb;
 
   int unsigned tile_step_decisions [int unsigned];
 
+  // Resets tied to link words, by the index of the word
+  int          cut_offset_ps [int unsigned];
+  int unsigned cut_hold      [int unsigned];
+  int unsigned cut_low       [int unsigned];
+  int unsigned cut_resume    [int unsigned];
+  bit          cut_played    [int unsigned];
+
   task automatic load_case();
     int engine;
 
@@ -199,6 +217,9 @@ module cdec_top_tb;
     end
     for (engine = 0; engine < ENGINES; engine++) begin
       require_file($sformatf("%s/coef_%0d.hex", case_path, engine));
+    end
+    if (file_exists($sformatf("%s/coef_%0d.hex", case_path, ENGINES))) begin
+      fail($sformatf("case %s is built for more than the testbench's %0d engines", case_name, ENGINES));
     end
     if (failed) begin
       return;
@@ -256,12 +277,45 @@ module cdec_top_tb;
       if (program_words[5 * step] == OP_BUSERROR) begin
         memory.arm_error(longint'(program_words[5 * step + 1]));
       end
+      if (program_words[5 * step] == OP_LINK_RESET) begin
+        take_cut_step(step);
+      end
     end
     $display("case %s: %0d BIST records, %0d frames", case_name, bist_count, frame_count);
     for (engine = 0; engine < ENGINES; engine++) begin
       $display("engine %0d: %0d coefficient beats, %0d error records", engine, coef_count[engine],
                error_count[engine]);
     end
+  endtask
+
+  task automatic take_cut_step(input int step);
+    int unsigned word;
+    int          offset;
+    int unsigned hold;
+    int unsigned low;
+    int unsigned resume;
+    word = program_words[5 * step + 1];
+    offset = int'(program_words[5 * step + 2]);
+    hold = 32'(program_words[5 * step + 3][31:16]);
+    low = 32'(program_words[5 * step + 3][15:0]);
+    resume = program_words[5 * step + 4];
+    if (cut_offset_ps.exists(word)) begin
+      fail($sformatf("program step %0d cuts link word %0d a second time", step, word));
+    end
+    if (offset == 0 || low == 0 || resume <= word) begin
+      fail($sformatf("program step %0d has a LINK_RESET the testbench cannot play", step));
+    end
+    if (offset > 0 && hold != 0) begin
+      fail($sformatf("program step %0d holds a word that was accepted", step));
+    end
+    if (hold > low) begin
+      fail($sformatf("program step %0d holds link word %0d past the reset", step, word));
+    end
+    cut_offset_ps[word] = offset;
+    cut_hold[word] = hold;
+    cut_low[word] = low;
+    cut_resume[word] = resume;
+    cut_played[word] = 0;
   endtask
 
   // ==========================================================================
@@ -899,12 +953,124 @@ module cdec_top_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Reset tied to a link word
+  // ==========================================================================
+
+  longint last_edge_ps = 0;
+
+  always @(posedge core_clk) begin
+    last_edge_ps = now_ps();
+  end
+
+  // $realtime is read as whole ns when it stands inside a longer
+  // expression in this simulator, so it is taken into a variable first
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic wait_ps(input longint delay);
+    #(real'(delay) / 1000.0);
+  endtask
+
+  // A positive offset drops the pin that many ps after the edge that takes
+  // the word, and the link stays idle from then on. A negative one drops it
+  // before the edge that would take the word, which is the first edge whose
+  // config_ready, seen at the fall time, is high.
+  task automatic play_link_reset(input int unsigned index);
+    int              offset;
+    int unsigned     hold;
+    int unsigned     low;
+    int              accepted;
+    longint          period_ps;
+    longint          fall_ps;
+    longint unsigned fall_cycle;
+    string           side;
+
+    offset = cut_offset_ps[index];
+    hold = cut_hold[index];
+    low = cut_low[index];
+    period_ps = longint'(period_ns * 1000.0);
+    cut_played[index] = 1;
+    if (longint'(offset) >= period_ps || -longint'(offset) > period_ps - 20) begin
+      fail($sformatf("reset at link word %0d is %0d ps from its edge, outside the cycle", index, offset));
+    end
+
+    while (!skip_gap && random_percent(link_random, gap_percent)) begin
+      next_cycle();
+    end
+    skip_gap = 0;
+    accepted = link_words_accepted;
+    config_valid = 1;
+    config_data = packet_words[index];
+    link_offer_index = int'(index);
+
+    if (offset > 0) begin
+      wait (link_words_accepted != accepted);
+      if (offset > 10) begin
+        wait_ps(10);
+        config_valid = 0;
+        link_offer_index = -1;
+        wait_ps(longint'(offset) - 10);
+      end else begin
+        wait_ps(longint'(offset));
+      end
+      config_valid = 0;
+      link_offer_index = -1;
+    end else begin
+      forever begin
+        fall_ps = last_edge_ps + period_ps + longint'(offset);
+        if (fall_ps <= now_ps()) begin
+          fail($sformatf("link word %0d is offered too late for a reset %0d ps ahead of the edge", index,
+                         -offset));
+        end
+        wait_ps(fall_ps - now_ps());
+        if (config_ready) begin
+          break;
+        end
+        next_cycle();
+        if (link_words_accepted != accepted) begin
+          fail($sformatf("link word %0d taken at cycle %0d with config_ready low %0d ps before the edge",
+                         index, cycle, -offset));
+        end
+      end
+    end
+
+    // The word stays on the link for the hold time and is never offered again
+    core_rst_n = 0;
+    fall_cycle = cycle;
+    wait_ps(longint'(hold) * period_ps);
+    config_valid = 0;
+    link_offer_index = -1;
+    wait_ps((longint'(low) - longint'(hold)) * period_ps);
+    core_rst_n = 1;
+    side = (offset > 0) ? "after" : "before";
+    $display("reset at link word %0d: pin fell at cycle %0d, %0d ps %s an edge, word held %0d cycles, low %0d",
+             index, fall_cycle, (offset > 0) ? offset : -offset, side, hold, low);
+
+    // The release lies between edges, so last_edge_ps is settled here
+    if (now_ps() - last_edge_ps >= 10) begin
+      next_cycle();
+    end else begin
+      wait_ps(last_edge_ps + 10 - now_ps());
+    end
+    skip_gap = 1;
+  endtask
+
   task automatic finish_run();
     bit    waiting;
     int    best;
     real   rate;
     real   slowest;
     longint unsigned cycles;
+
+    foreach (cut_played[index]) begin
+      if (!cut_played[index]) begin
+        fail($sformatf("no CONFIG step sends link word %0d, where a LINK_RESET is placed", index));
+      end
+    end
 
     do begin
       waiting = bist_index < bist_count;
@@ -962,6 +1128,7 @@ module cdec_top_tb;
     logic [31:0] operation;
     logic [31:0] a;
     logic [31:0] b;
+    int unsigned word;
 
     void'($value$plusargs("case=%s", case_name));
     case_path = {"tests/cases/top/", case_name};
@@ -1011,8 +1178,19 @@ module cdec_top_tb;
           if (a + b > PACKET_WORDS) begin
             fail($sformatf("program step %0d reads past the link words", step));
           end
-          for (int unsigned word = a; word < a + b; word++) begin
-            send_word(packet_words[word], int'(word));
+          word = a;
+          while (word < a + b) begin
+            if (cut_offset_ps.exists(word)) begin
+              play_link_reset(word);
+              if (cut_resume[word] > a + b) begin
+                fail($sformatf("program step %0d resumes at link word %0d, past its own words", step,
+                               cut_resume[word]));
+              end
+              word = cut_resume[word];
+            end else begin
+              send_word(packet_words[word], int'(word));
+              word++;
+            end
           end
         end
         OP_TILE:     ;
@@ -1020,6 +1198,7 @@ module cdec_top_tb;
         OP_DUMP:     dump_counts(int'(a));
         OP_RESET:    reset_block(a, (reset_low > 0) ? reset_low : b);
         OP_BUSERROR: ;
+        OP_LINK_RESET: ;
         OP_END: begin
           finish_run();
           return;

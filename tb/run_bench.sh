@@ -3,7 +3,7 @@
 # run_bench.sh : build and run one testbench with Verilator
 # ============================================================================
 #
-# Usage: tb/run_bench.sh engine|top [+plusarg ...]
+# Usage: [BENCH_ENGINES=N] [BENCH_BUILD=DIR] tb/run_bench.sh engine|top [+plusarg ...]
 # Run from the project root. With no plusargs the bench runs +case=basic
 # (engine) or +case=workload (top).
 
@@ -19,6 +19,21 @@ case "$level" in
 esac
 
 build=build/bench/$level
+defines=()
+
+# Another engine count for the top is built in its own folder. Without
+# BENCH_ENGINES the bench keeps the design's own parameters.
+engines=${BENCH_ENGINES:-}
+if [ -n "$engines" ]; then
+  case "$level:$engines" in
+    top:6|top:7|top:8) ;;
+    *) echo "BENCH_ENGINES=$engines is not an engine count of the top (6 to 8)" >&2 ; exit 2 ;;
+  esac
+  defines=("+define+BENCH_ENGINES=$engines")
+  build=build/bench/top-e$engines
+fi
+
+build=${BENCH_BUILD:-$build}
 mkdir -p "$build"
 
 # Sign-off brings its own model of the clock-gate cell. This one is only
@@ -33,7 +48,7 @@ EOF
 
 rtl_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 
-verilator --binary --timing -Wno-fatal -j 4 \
+verilator --binary --timing -Wno-fatal -j 4 "${defines[@]}" \
   --top-module "$bench" -Mdir "$build/obj" -o sim \
   "$build/icg_model.sv" rtl/macros/*.sv $rtl_files \
   tb/bench_pkg.sv tb/axi_read_slave.sv "tb/$bench.sv" \

@@ -18,7 +18,7 @@ from bool_coder import BoolDecoder, BoolEncoder
 from engine_model import (Block, Engine, KINDS, NonzeroFlags, bytes_to_words,
                           table_writes)
 from partition_encoder import encode_partition
-from top_model import (ENGINES, Top, bist_start_packet, end_of_frame_packet,
+from top_model import (Top, bist_start_packet, cut_packet_taken, end_of_frame_packet,
                        quant_packet, table_row_packet, tile_start_packet)
 import gen_cases
 import tables as tb
@@ -372,12 +372,28 @@ def replay_top_case(folder):
     memory = b"".join(word.to_bytes(32, "little")
                       for word in read_hex(os.path.join(folder, "memory.hex")))
     totals = read_hex(os.path.join(folder, "totals.hex"))
-    top = Top(ENGINES, memory)
+    engines = len([name for name in os.listdir(folder) if name.startswith("coef_")])
+    top = Top(engines, memory)
     decisions = {}
+
+    # Link resets, keyed by the word they cut: signed offset and resume word
+    cuts = {}
+    for start in range(0, len(program), 5):
+        op, a, b, c, d = program[start:start + 5]
+        if op == gen_cases.OP_LINK_RESET:
+            cuts[a] = (b - (1 << 32) if b & (1 << 31) else b, d)
+
     for start in range(0, len(program), 5):
         op, a, b, c, d = program[start:start + 5]
         if op == gen_cases.OP_CONFIG:
-            top.send(packets[a:a + b])
+            words = packets[a:a + b]
+            cut = next((word for word in cuts if a <= word < a + b), None)
+            if cut is None:
+                top.send(words)
+            else:
+                offset, resume = cuts[cut]
+                taken = cut_packet_taken(words, cut - a, offset)
+                top.send_with_reset(words, cut - a, taken, resume - a)
         elif op == gen_cases.OP_TILE:
             decisions[a] = d
         elif op == gen_cases.OP_BUSERROR:
@@ -389,7 +405,7 @@ def replay_top_case(folder):
         elif op == gen_cases.OP_END:
             break
     assert {link: result.decisions for link, _, result in top.tiles} == decisions
-    for index in range(ENGINES):
+    for index in range(engines):
         expected = read_hex(os.path.join(folder, f"coef_{index}.hex"))
         assert top.coef[index] == expected, f"{folder}: engine {index} beats"
     assert top.records == read_hex(os.path.join(folder, "records.hex")), f"{folder}: records"

@@ -27,10 +27,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x
 
 # The engine constraints are not read in a flat session, and the collar
 # select is a flop loaded from the BIST command bus, so no port constant
-# reaches it. It is held here on every engine copy, or functional and BIST
-# paths through the collar multiplexers would both be timed in every mode.
-# The flops are found by the engine's own pattern, and every copy must have
-# at least one.
+# reaches it. It is held at 0 here on every engine copy in functional mode,
+# as on the engine alone. In BIST mode it stays free, so that its switching
+# at the run's first write is timed. The flops are found by the engine's own
+# pattern, and every copy must have at least one.
 set engines [get_cells -quiet -filter "ref_name == cdec_engine" *]
 if {![llength $engines]} {
     error "cdec_flat.sdc: no cdec_engine instance in the top"
@@ -49,15 +49,12 @@ foreach engine $engines {
     if {![llength $flops]} {
         error "cdec_flat.sdc: no collar select flop in [get_full_name $engine]"
     }
-    if {$mode ni {func bist}} {
+    if {$mode ne "func"} {
         continue
     }
 
-    set select [expr {$mode eq "bist"}]
     foreach pin [get_pins -of_objects $flops -filter "direction == output"] {
-        set inverted [expr {[get_property $pin lib_pin_name] eq "QN"}]
-        # Collar select held for the mode, on the flop output
-        set_case_analysis [expr {$select ^ $inverted}] $pin
+        set_case_analysis [expr {[get_property $pin lib_pin_name] eq "QN"}] $pin
         incr held
     }
 }

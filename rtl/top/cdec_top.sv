@@ -116,6 +116,7 @@ module cdec_top #(
         .config_data        (config_data),
         .config_valid       (config_valid),
         .config_ready       (config_ready_internal),
+        .link_open          (port_gate),
         .broadcast_valid    (config_valid_west),
         .broadcast_address  (config_address_west),
         .broadcast_data     (config_data_west),

@@ -11,6 +11,7 @@ module top_config_decoder #(
     input  logic [31:0]        config_data,
     input  logic               config_valid,
     output logic               config_ready,
+    input  logic               link_open,
 
     output logic [ENGINES-1:0] broadcast_valid,
     output logic [11:0]        broadcast_address,
@@ -54,7 +55,11 @@ module top_config_decoder #(
     logic [ENGINES-1:0] ended_q;
     logic               merge_running_q;
 
-    assign accept       = config_valid & ready_q;
+    // The port's ready is ready_q gated by the raw reset pin, and the
+    // synchronized reset reaches this decoder five edges after the pin
+    // falls. A word is taken only with the gate open, so the decoder keeps
+    // exactly the words that completed their handshake at the port.
+    assign accept       = config_valid & ready_q & link_open;
     assign config_ready = ready_q;
 
     // ------------------------------------------------------------------------

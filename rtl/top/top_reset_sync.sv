@@ -36,11 +36,13 @@ module top_reset_sync #(
     // Reset tree
     // ------------------------------------------------------------------------
 
-    // Three stages (root, branch, leaf), so every leaf leaves reset in the
-    // same cycle. None of these flops has a reset of its own.
+    // Three stages (root, branch, leaf) to the top's own units and to the
+    // columns' units, so all of them leave reset in the same cycle. None of
+    // these flops has a reset of its own.
     logic                root_q;
     logic                top_branch_q;
     logic [COLUMNS-1:0]  column_branch_q;
+    logic [COLUMNS-1:0]  engine_branch;
 
     always_ff @(posedge clk) begin
         root_q       <= reset_source;
@@ -48,16 +50,35 @@ module top_reset_sync #(
         top_rst_n    <= top_branch_q;
     end
 
+    // A configuration write reaches column c after c + 1 spine stages, so
+    // the engines of column c take their reset c stages later than those of
+    // column 0. A write that completed at the port before the pin fell then
+    // reaches every engine ahead of its reset.
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
         always_ff @(posedge clk) begin
             column_branch_q[column] <= root_q;
             column_rst_n[column]    <= column_branch_q[column];
         end
+
+        if (column == 0) begin : g_direct
+            assign engine_branch[column] = column_branch_q[column];
+        end else begin : g_delay
+            logic [column-1:0] delay_q;
+
+            always_ff @(posedge clk) begin
+                delay_q[0] <= column_branch_q[column];
+                for (int stage = 1; stage < column; stage++) begin
+                    delay_q[stage] <= delay_q[stage - 1];
+                end
+            end
+
+            assign engine_branch[column] = delay_q[column - 1];
+        end
     end
 
     for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine
         always_ff @(posedge clk) begin
-            engine_rst_n[engine] <= column_branch_q[engine / 2];
+            engine_rst_n[engine] <= engine_branch[engine / 2];
         end
     end
 

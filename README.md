@@ -128,7 +128,7 @@ Every command runs from the project's root. The tests are run with
 | Command                | Result                                                        |
 |------------------------|---------------------------------------------------------------|
 | `make cases`           | regenerates the test cases from the reference model           |
-| `make test`            | lock, design, bench and coverage checks of both levels        |
+| `make test`            | lock, design, bench and coverage checks of both levels, and the top bench at 6, 7 and 8 engines (`make bench-engines`) |
 | `make mutants`         | mutant runs of both benches                                   |
 | `make synth-engine`    | engine netlist and its summary in `build/synth-engine/`       |
 | `make synth-top`       | top netlist, with the engine as a black box                   |
