@@ -628,7 +628,20 @@ it, port registers more than 40 ps early get delay buffers, and hold,
 slew and capacitance are repaired again after them. The windows are
 narrower than on the routed layout, since the global route's estimates
 stand further from sign-off's parasitics. This form is judged on the
-global route only and is off by default (run 25).
+global route only. On run 26's top the hold repair after the edits
+stopped with EST-0104 (inconsistent parasitics state), and with the
+parasitics estimated on placement first it ran on 2,860 endpoints at
+-59.8 ps without ending in 30 minutes, so this form is off by default
+(runs 25 and 26).
+
+The build's top is run 26's, made by the same stages on the RTL frozen at
+commit f52de9d. Its detailed route took eight passes to no violation, the
+swap changed 679 cells (SLVT 8.2%), and its sign-off meets setup in every
+mode and corner (+10.3 ps at SS) and reads hold -4.1 ps at FF on one input
+path, a port register skew of 63.4 ps at SS on 8 registers, and slew over
+the limit at 5 pins at SS and on 2 clock pins at TT. The clock slew misses
+lie behind copies of leaf buffers that the clock stage's leaf split feeds
+through long wires from the net above.
 
 8. Modes, reset and test
 ========================
@@ -776,11 +789,13 @@ three engines, and the engine's outline is chosen so that it stays about
 11. RTL freeze and outline
 ==========================
 
-The RTL is frozen at commit 6e4b02a, the last change to ``rtl/`` and
-``designs/``. The first full pass (runs 09 to 11) took both levels through
-the clock tree, and the engine through routing, GDS and sign-off, without
-a finding that calls for an RTL change: its misses lie in the clock trees,
-the top's floorplan and the top's pin access.
+The RTL is frozen at commit f52de9d, the last change to ``rtl/`` and
+``designs/``. The outline below was fixed at an earlier freeze (commit
+6e4b02a), whose RTL differs only in the top's reset tree and configuration
+decoder. The first full pass (runs 09 to 11) took both levels through the
+clock tree, and the engine through routing, GDS and sign-off, without a
+finding that calls for a change of the outline: its misses lie in the
+clock trees, the top's floorplan and the top's pin access.
 
 The engine outline for 56% follows from the routed engine of that pass, by
 the plan's count (placed standard cells without taps, fill and decap, plus

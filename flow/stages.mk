@@ -340,9 +340,9 @@ $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_
 # routed layout by the ECO stages below, the same edits took sign-off's
 # port register skew from 109.8 to 62.6 ps (run 24). The windows are
 # narrower than there, since the global route's estimates stand further
-# from sign-off's parasitics. The edits are judged on the global route
-# only and not yet routed in detail, so they are off by default and the
-# build's top stays run 23's (run 25). TOP_GRT_HOLD_MARGIN is the hold
+# from sign-off's parasitics. On run 26's top the hold repair after the
+# edits stops with EST-0104 (inconsistent parasitics state), so they are
+# off by default. TOP_GRT_HOLD_MARGIN is the hold
 # margin of the repairs on the global route. At 10 ps they read +8.7 ps
 # there and sign-off -3.7 ps at FF on 14 endpoints (run 23). At 20 ps the
 # repair found 9,494 endpoints under the margin (10 ps: 4,411) and had
@@ -362,7 +362,7 @@ $(TOP_DIR)/9_grt.odb: $(TOP_DIR)/8_cts.odb flow/common/grt.tcl flow/top/port_reg
 $(TOP_DIR)/scan_chains_grt.txt: $(TOP_DIR)/9_grt.odb
 
 # The top's detailed route takes most of the build. The router's result
-# depends on the thread count, and run 23's route ran on 10. With TOP_RUN16 = 1 it stops after twelve passes, from which on
+# depends on the thread count, and the routes of runs 23 and 26 ran on 10. With TOP_RUN16 = 1 it stops after twelve passes, from which on
 # run 16's route held its last two violations (runs 16 and 17), and the
 # next stage mends what it leaves.
 TOP_ROUTE_THREADS ?= 10

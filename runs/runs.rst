@@ -81,6 +81,9 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    24  top, ECO layout, cleaned       sign-off     -        -        -     -        0    rules pass; core_clk open at its port
    25  engine, rebuilt (new machine)  sign-off     +81.9    0        +2.0  0        0    same route passes as run 18; PASS
    25  top, rebuilt to global route   global route -396.6   -        -59.5 -        -    as run 23; hold repair at 10/15/20 ps not ended
+   26  engine, rebuilt, select timed  sign-off     +81.9    0        +2.0  0        0    same route as run 18; 45,124 endpoints; PASS
+   26  top, repaired RTL (f52de9d)    global route -95.0    -951     +5.0  0        -    3,765 + 6 hold buffers; port ECO stops (EST-0104)
+   26  top, routed and swapped        sign-off     +10.3    0        -4.1  0        0    30,961 cells, 679 swaps; port skew 63.4 ps, 8 regs
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -174,3 +177,10 @@ The records are:
   repeats run 23 up to its global route), and run 24's port register
   edits made in the global route stage instead; the top not routed in
   detail.
+- ``26_config_reset_repair_and_collar_select.rst``: the configuration
+  path's repair at a reset (engine resets later by column, words taken
+  only through the port's handshake) and its engine-count runs, the
+  collar select timed in BIST mode, both levels laid out again on the new
+  RTL, and their sign-off (engine PASS; top setup met, hold -4.1 ps at FF
+  on one input path, port skew 63.4 ps on 8 registers, clock and signal
+  slew misses behind leaf buffer copies).

@@ -185,6 +185,18 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
   -format full_clock_expanded > $out_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded > $out_dir/hold_paths.rpt
+
+# Collar select paths, free in BIST mode
+if {$mode eq "bist"} {
+    set selects [get_cells -quiet -hierarchical {*u_collar.bist_select*}]
+    if {![llength $selects]} {
+        error "flat: no collar select flop"
+    }
+    report_checks -from $selects -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} > $out_dir/collar_select_setup.rpt
+    report_checks -from $selects -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} > $out_dir/collar_select_hold.rpt
+}
 step "paths reported"
 
 # Slack in ps, as in the constraints. A session without any timed path

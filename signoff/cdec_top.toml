@@ -87,11 +87,13 @@ output_ns = [0.0, 2.5]
 # The configuration decoder takes a word on config_ready as the port shows
 # it, gated by the raw pin, so that it keeps exactly the words whose
 # handshake completed before a reset. This entry comes first, so that it
-# takes those paths.
+# takes those paths. Synthesis recodes the decoder's packet state machine
+# and names its two state flops _36901_ and _36902_ (top_config_decoder.sv,
+# the state register), so they are listed by those names.
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n"]
-to     = ["u_config_decoder.*"]
+to     = ["u_config_decoder.*", "_36901_", "_36902_"]
 modes  = ["func", "bist"]
 reason = "the decoder takes a configuration word on the port's own ready, which the raw pin gates, so that only words whose handshake completed before a reset are kept; the transfer at an edge inside whose setup and hold window the pin falls is undefined at the port, and the synchronized reset clears the decoder five edges later"
 

@@ -12,7 +12,7 @@ levels: the engine once, and the top with six placed copies of it.
 
 ![cdec_engine routed: eleven SRAM macros in columns, logic between them, spine pins on the north edge](runs/cdec_engine_routed.png)
 
-![cdec_top routed (run 23): six engines in two rows of three, the top's logic in the spine between them and in the west column](runs/cdec_top_routed.png)
+![cdec_top routed (run 26): six engines in two rows of three, the top's logic in the spine between them and in the west column](runs/cdec_top_routed.png)
 
 The design is described in the Spurge-CDEC specification, its ports,
 packets and records in the interface datasheet, and its use in the SoC in
@@ -22,87 +22,65 @@ that cover them are in `doc/design_review.rst`, and the run records in
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 6e4b02a, and
+The block is **not signed off**. The RTL is frozen at commit f52de9d, and
 both levels are built at the outline frozen for the limits: 172.8 x 127.44
 um for the engine and 533.52 x 276.48 um (147,507.6 um2) for the die
 (specification, section 11). The committed stages take both levels from
-synthesis to GDS. The engine **signs off**: its whole `signoff` run gives
-SIGNOFF PASS (runs 14 and 18). The top is built as runs 22 and 23 set
-out: its ports are buffered before global placement with the coefficient
-buffers held in the spine, so that engine 0's output logic no longer sits
-in the lower west column; the inputs have BUFx4f buffers; the clock stage
-brings the port registers within 45 ps of the mean clock arrival and
-starts each scan chain on its flop nearest the mean; hold is repaired
-once more on the global route's parasitics; and a last stage on the
-routed layout swaps cells between their LVT, RVT and SLVT twins, which
-share outline and pins, so that no wire changes (run 16's slot gates,
-clock wire estimate and repair on the global route stay). Its detailed
-route ends with no violation after ten passes. Its sign-off passes
-routing, LVS, the IR drop (VDD 1.01%, VSS 1.30%), DRC (on the
-deck's 303 of 1,512 windows) and 25
-checks in all, meets setup in every mode and corner, and reads hold -3.7
-ps at FF on 14 endpoints (the count merge's column paths), slew over the
-limit at 7 pins at SS, and a port register skew of 109.8 ps on 16
-registers, the chains' new first flops; all are on the pending list (run
-23). Run 22's top read setup -21.9 ps, output setup -46.2 ps, hold -50.9
-ps at FF on 539 endpoints and 16 slew pins. The route fix holds the other wires
-while it routes, and its router then misses the corner spacing rule
-against them; a check of its nets with every wire regular again is part
-of the stage (run 20).
-Two further ECO stages on the routed layout (`make TOP_ECO=1 ...`) start
-the late chains on flops near the mean, delay the early port registers'
-clocks, and repair slew and hold; on run 23's layout sign-off then read
-hold -0.2 ps at FF on one endpoint and port skew 62.6 ps on two
-registers, but 63 corner spacing violations between the nets they routed
-and the held ones failed its routing check. Routed again without holding
-the others, those nets no longer broke the rule, but the clock's input
-net was left open at its port, so the stages are not part of the build
-(run 24).
-Both levels were rebuilt from the committed files on a new machine in
-run 18: the engine's route and its whole sign-off repeat run 14's figures,
-and the run 16 top repeats its global and detailed route passes. On
-another new machine in run 25 the engine again repeated its route passes
-and its sign-off (SIGNOFF PASS), and the top repeated run 23's stages up
-to its global route; that machine routed about half as fast, and the
-top's detailed route was not run. The same run moved run 24's edits of
-the port registers into the global route stage (`TOP_GRT_PORT_ECO`), so
-that they route with every other net; they are judged on the global
-route only and are off by default. Every
-check that is not met stands in `signoff/pending` with its figure, and the
-own checks in the same file under keys without a colon.
+synthesis to GDS, and the layouts recorded here were built from the
+committed files in run 26. The engine **signs off**: its whole `signoff`
+run gives SIGNOFF PASS, with the BIST collar select timed in BIST mode
+(runs 14, 18 and 26). The top's sign-off passes routing, LVS, the IR drop
+(VDD 1.01%, VSS 1.30%), crossings and 25 checks in all, and meets setup in
+every mode and corner (+10.3 ps at SS). It misses hold by 4.1 ps at FF on
+one input path (`count_ready`), the port register skew by 0.9 ps at SS on
+8 of 2,579 registers (63.4 ps against 62.5), the clock pin slew at TT on 2
+pins (259 ps against 60) and the slew limit at 5 pins at SS, where copies
+of leaf clock buffers made by the clock stage's leaf split are fed through
+long wires. These stand in `signoff/pending` with their causes and the
+earlier attempts (runs 22 to 26), and the own checks' misses stand in the
+same file under keys without a colon.
+
+Stages that served earlier layouts stay in the tree and are off by
+default: the ECO of the routed top (`make top-eco`, runs 15 and 17, at
+commits c4b2f2a and 8c4c9b3), and the port register and hold ECO stages
+on the routed layout (`TOP_ECO=1`, `TOP_ROUTE_CLEAN=1`, run 24, at commit
+2159e54). The port register edits in the global route stage
+(`TOP_GRT_PORT_ECO=1`) stop in their hold repair on the current top
+(runs 25 and 26).
 
 The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
 figures come from `signoff run` sessions of both levels on the layouts
-that the committed stages build (the engine's of run 14, repeated in run
-18; the top's of run 23), and the own checks ran on the same layouts. Power and IR drop rest on the SRAM macros' typical view and
+that the committed stages build (the engine's of run 14, repeated in runs
+18 and 26; the top's of run 26), and the own checks ran on the same
+layouts. Power and IR drop rest on the SRAM macros' typical view and
 are estimates.
 
 | Target                                 | Limit                 | Measured                                   | Run                 |
 |----------------------------------------|-----------------------|--------------------------------------------|---------------------|
-| Decisions per cycle, slowest engine    | at least 0.8          | 0.962 (top), 0.980 (engine)                | 06, workload runs   |
+| Decisions per cycle, slowest engine    | at least 0.8          | 0.965 (top), 0.980 (engine)                | 26, workload runs   |
 | End-of-frame merge                     | at most 700 cycles    | 593                                        | 06                  |
-| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 23              |
-| Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14                  |
-| Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF)     | 14                  |
-| Top setup and hold, all modes          | no violation          | not met: setup met (+0.7 ps at SS), hold -3.7 ps at FF (14 endpoints) | 23 |
+| Memory BIST, gate level, final netlists| under 40,000 cycles   | 2,577, all 66 macros pass                                  | 14, 26              |
+| Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14, 26              |
+| Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF); collar select paths in BIST mode +263.2 ps setup (SS), +87.5 ps hold (FF) at the macro pins | 14, 26 |
+| Top setup and hold, all modes          | no violation          | not met: setup met (+10.3 ps at SS), hold -4.1 ps at FF (1 endpoint, `count_ready` input) | 26 |
 | Flat timing, both levels               | no violation          | not met: setup -18.4 ps (SS, 4), hold -4.3 ps (TT, 1) and -15.2 ps (FF, 160), met at SS; no loaded driver without parasitics | 23                  |
 | Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 23 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
 | Engine port register spread, SS        | 30 ps of the mean     | 38.1 ps (own check); sign-off's port skew passes (38.1 ps) | 14        |
-| Top registers against engine registers | 30 ps                 | not met: 185.5 ps at SS (own check, run 23; run 22: 202.7 ps); sign-off's port skew fails on 16 registers, the chains' first flops (109.8 ps against 62.5; run 22: 160.8 ps on 14) | 22, 23 |
-| Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine, 50.5 ps top                | 14, 21              |
-| SLVT share                             | at most 25%           | 5.5% (engine), 6.8% (top, after the Vt swap)              | 14, 23              |
-| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 23       |
-| Scan chains                            | at most 32, within 10%| 27 chains of 1,793 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 23 |
+| Top registers against engine registers | 30 ps                 | not met: 165.7 ps at SS (own check; run 23: 185.5 ps); sign-off's port skew fails at SS on 8 registers (63.4 ps against 62.5; run 23: 109.8 ps on 16) | 23, 26 |
+| Clock pin slew, TT                     | 60 ps                 | 45.7 ps engine; top not met: 259 ps on 2 of 6,462 pins, behind a leaf buffer copy | 14, 26 |
+| SLVT share                             | at most 25%           | 5.5% (engine), 8.2% (top, after the Vt swap)              | 14, 26              |
+| Static IR drop                         | 0.5% engine, 1.5% top | 0.498% engine; top VDD 1.01%, VSS 1.30% | 14, 26       |
+| Scan chains                            | at most 32, within 10%| 27 chains of 1,794 to 1,795 flops; shift simulation passes on the final netlists of both levels | 14, 26 |
 | Test gates on SRAM pins                | at most one           | one (collar mux)                           | 13                  |
-| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 23              |
+| Four-state simulation after reset      | no unknown control output | passes: RTL, engine and top netlists                             | 14, 26              |
 | Engine cells                           | 24,000 planned        | 33,971 at synthesis, 43,480 routed (about 9,000 hold buffers) | 03, 14 |
-| Top's own cells                        | 14,000 planned        | 22,780 at synthesis, 36,786 routed         | 01, 23              |
-| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14, 21             |
-| Power, workload                        | report                | 60.3 mW engine, 366.4 mW block (estimates)  | 14, 23             |
+| Top's own cells                        | 14,000 planned        | 22,596 at synthesis, 30,961 routed         | 26                  |
+| Coverage, lines and branches           | at least 90%          | engine 98.8% and 98.0%; top 99.0% and 97.9% | 14, 26             |
+| Power, workload                        | report                | 60.3 mW engine, 366.6 mW block (estimates)  | 14, 26             |
 
 ## Tools
 
@@ -136,6 +114,7 @@ Every command runs from the project's root. The tests are run with
 | `make views`           | both levels to GDS, with netlists, SPEF, the engine's LEF and Liberty per corner, and layout pictures |
 | `make signoff`         | `make views`, the whole sign-off of the engine and then the top, and the own checks |
 | `make own-checks`      | scan shift, gate-level BIST, four-state, flat timing and target checks on the final layouts |
+| `make collar-select`   | the engine's collar select paths in BIST mode, setup and hold at SS and FF, on its last sign-off run (a report, with no verdict) |
 | `make ci-flow`         | engine through global placement with its checks, top netlist  |
 | `make early`           | constraint checks of both levels before routing               |
 | `make power-sources`   | rewrites the top's bump feed points in `signoff/cdec_top.sources.toml` |
