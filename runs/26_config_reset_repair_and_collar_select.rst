@@ -161,6 +161,29 @@ leaf and feeds from the net above, through a wire long enough for a
 373 ps input slew and about 200 ps of delay. The same copies account for
 two of the five signal slew misses.
 
+The top's drc, in a run of its own, passed on the deck's 303 of 1,512
+windows in 45 min 32 s. On the same layouts the own checks gave: scan
+shift through 27 chains in 3,606 cycles, the gate-level BIST run in 2,577
+cycles on 66 macros and the four-state run pass; ``make check-targets``
+fails the same three keys as in run 23 (``clock_skew_top`` 165.7 ps at SS,
+run 23 185.5 ps). Flat timing (``make flat-timing``) reads:
+
+.. table:: Flat timing, run 26
+
+   ====== ================ ==========================
+   Corner Setup            Hold
+   ====== ================ ==========================
+   SS     -1.1 ps on 1     -12.7 ps on 120
+   TT     +137.8 ps        -2.2 ps on 3
+   FF     +208.3 ps        -8.6 ps on 83
+   ====== ================ ==========================
+
+The setup miss is the input path from ``config_valid`` into the decoder,
+and the hold misses run from the engines' ``count_record`` registers into
+the count merge's receive FIFOs, which the top's sign-off, timed through
+the engine's model, meets. In the BIST sessions the collar select paths of
+every engine copy meet (setup +265.8 ps at SS, hold +37.6 ps at FF).
+
 Port register edits at the global route
 =======================================
 

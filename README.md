@@ -30,7 +30,8 @@ synthesis to GDS, and the layouts recorded here were built from the
 committed files in run 26. The engine **signs off**: its whole `signoff`
 run gives SIGNOFF PASS, with the BIST collar select timed in BIST mode
 (runs 14, 18 and 26). The top's sign-off passes routing, LVS, the IR drop
-(VDD 1.01%, VSS 1.30%), crossings and 25 checks in all, and meets setup in
+(VDD 1.01%, VSS 1.30%), crossings, DRC (on the deck's 303 of 1,512
+windows) and 26 checks in all, and meets setup in
 every mode and corner (+10.3 ps at SS). It misses hold by 4.1 ps at FF on
 one input path (`count_ready`), the port register skew by 0.9 ps at SS on
 8 of 2,579 registers (63.4 ps against 62.5), the clock pin slew at TT on 2
@@ -64,8 +65,8 @@ are estimates.
 | Engine sign-off                        | SIGNOFF PASS          | SIGNOFF PASS, 28 checks                    | 14, 26              |
 | Engine setup and hold, all modes       | no violation          | setup +81.9 ps (SS), hold +2.0 ps (FF); collar select paths in BIST mode +263.2 ps setup (SS), +87.5 ps hold (FF) at the macro pins | 14, 26 |
 | Top setup and hold, all modes          | no violation          | not met: setup met (+10.3 ps at SS), hold -4.1 ps at FF (1 endpoint, `count_ready` input) | 26 |
-| Flat timing, both levels               | no violation          | not met: setup -18.4 ps (SS, 4), hold -4.3 ps (TT, 1) and -15.2 ps (FF, 160), met at SS; no loaded driver without parasitics | 23                  |
-| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 23 |
+| Flat timing, both levels               | no violation          | not met: setup -1.1 ps (SS, 1), hold -12.7 ps (SS, 120), -2.2 ps (TT, 3) and -8.6 ps (FF, 83); collar select paths met in BIST mode; no loaded driver without parasitics | 26 |
+| Routing, DRC and LVS                   | clean                 | 0 router violations at both levels; LVS passes at both levels; DRC passes at both levels (top on 303 of 1,512 windows) | 14, 26 |
 | Engine utilization (plan's count)      | 56% at the freeze     | 56.0% in 172.8 x 127.44 um           | 14                  |
 | Die                                    | about 2:1             | 533.52 x 276.48 um, 1.93:1                 | 13                  |
 | Engine clock insertion, SS             | about 250 ps (plan)   | 231.2 to 339.6 ps, mean 292.9 ps (own check, latest over 300)                           | 14                  |
