@@ -151,4 +151,6 @@ beside a 7-thread route fix and flat timing, and 15 min 42 s at commit
 58 s at commit 6fa19de at low priority beside drc and flat timing, and
 18 min 24 s at commit 2159e54 at low priority beside a 9-thread detailed
 route and drc, and 21 min 50 s at commit 5fc0cb5 at low priority beside
-three global route stages on a slower new machine.
+three global route stages on a slower new machine, and 17 min 39 s at
+commit f52de9d beside an 8-thread detailed route and 16 min 20 s at
+commit 07ac3ee beside flat timing and drc, on a faster new machine.
