@@ -215,6 +215,107 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Feed split
+# ----------------------------------------------------------------------------
+# Each copy that the leaf split makes is fed from the net above, which then
+# reaches further. At the top the builder's third-level nets along the
+# spine already drove 14 to 21 leaf buffers over up to 130 um, and with the
+# copies their farthest inputs saw up to 373 ps of slew at SS on the routed
+# wires, with about 200 ps of wire delay (run 26). The feed split cuts any
+# tree net whose slowest input is over CTS_FEED_SLEW (ps, on the placement
+# estimate, at the slowest loaded corner) and which has at least three
+# loads in two at the median of its loads' longer side, as the leaf split
+# does: the second half gets a copy of the net's driver, fed from the
+# driver's own input net, and each driver moves to the centre of its half.
+# Every register so keeps its number of buffers from the root. The rounds
+# go on, the upper nets included, until no such net is left. A net of two
+# loads is left as it is: its slow input is the end of one long wire, which
+# a split would only move up a level, and with two-load nets split as well
+# the rounds went on past twelve (trial of run 27).
+if {[info exists ::env(CTS_FEED_SLEW)]} {
+  proc tree_buffer_net {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set out [[$inst findITerm Y] getNet]
+    set in [[$inst findITerm A] getNet]
+    if {$out eq "NULL" || $in eq "NULL" || [$out getSigType] ne "CLOCK"} {
+      return ""
+    }
+    return $out
+  }
+
+  proc slowest_load {net} {
+    set worst 0.0
+    foreach iterm [leaf_sinks $net] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    return $worst
+  }
+
+  set_propagated_clock [all_clocks]
+  set feed_count 0
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    set worst 0.0
+    set worst_name ""
+    foreach inst [$block getInsts] {
+      set net [tree_buffer_net $inst]
+      if {$net eq ""} {
+        continue
+      }
+      set slew [slowest_load $net]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_name [$inst getName]
+      }
+      if {$slew > $::env(CTS_FEED_SLEW) && [llength [leaf_sinks $net]] >= 3} {
+        lappend over $inst
+      }
+    }
+    puts [format "cts: feed split round %d, worst input slew %.1f ps below %s, %d nets to split" \
+      $round $worst $worst_name [llength $over]]
+    if {![llength $over]} {
+      break
+    }
+    foreach driver $over {
+      set sinks [leaf_sinks [[$driver findITerm Y] getNet]]
+      lassign [sinks_span $sinks] span_x span_y
+      set axis [expr {$span_x >= $span_y ? 0 : 1}]
+      set ordered [lsort -integer -index 0 [lmap iterm $sinks {
+        list [lindex [sink_centre $iterm] $axis] $iterm
+      }]]
+      set half [expr {[llength $ordered] / 2}]
+      set first [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 1}]
+      set second [lmap pair [lrange $ordered $half end] {lindex $pair 1}]
+
+      set name "clkbuf_feed_$feed_count"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set copy_net [odb::dbNet_create $block "clknet_feed_$feed_count"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      place_at_centre $driver $first
+      place_at_centre $copy $second
+      incr feed_count
+    }
+  }
+  if {$round == 12} {
+    error "cts: the feed split did not end in 12 rounds"
+  }
+  puts "cts: $feed_count tree nets split at an input slew of $::env(CTS_FEED_SLEW) ps"
+}
+
+# ----------------------------------------------------------------------------
 # Engine trunk
 # ----------------------------------------------------------------------------
 # The engines' clock pins face each other across the spine, one pair in each
@@ -1155,8 +1256,30 @@ if {[info exists ::env(CTS_PORT_BALANCE)] && $::env(CTS_PORT_BALANCE) > 0} {
         set total [expr {$total + [lindex $member 1]}]
       }
       set group_off [expr {$total / [llength $members]}]
+      set offs [lsort -real [lmap member $members {lindex $member 1}]]
+      set earliest [lindex $offs 0]
+      set latest [lindex $offs end]
       if {2 * [llength $members] >= [registers_below $head]} {
         set targets [list [list [head_clock_iterm $head] $group_off [$head getName]]]
+        # A group whose mean lies inside the window can still hold early
+        # registers outside it. The group is then delayed as far as its
+        # earliest register needs, unless that takes its latest one out at
+        # the other side; in that case the early registers are delayed
+        # one by one.
+        if {abs($group_off) <= $window && $earliest < -$window} {
+          set count [expr {int(ceil((-$earliest - $window) / $step))}]
+          if {$latest + $count * $step <= $window} {
+            set targets [list [list [head_clock_iterm $head] $earliest [$head getName]]]
+          } else {
+            set targets {}
+            foreach member $members {
+              lassign $member inst off
+              if {$off < -$window} {
+                lappend targets [list [$inst findITerm CLK] $off [$inst getName]]
+              }
+            }
+          }
+        }
       } else {
         set targets [lmap member $members {
           lassign $member inst off
