@@ -634,14 +634,26 @@ parasitics estimated on placement first it ran on 2,860 endpoints at
 -59.8 ps without ending in 30 minutes, so this form is off by default
 (runs 25 and 26).
 
+The clock misses of run 26 come from the register tree's third-level nets
+along the spine, which drive up to 21 leaf buffers, the leaf split's
+copies among them, over up to 130 um. A feed split in the clock stage
+(``TOP_FEED_SLEW``) cuts every tree net of three loads or more whose
+slowest input is over 60 ps at SS on the placement estimate, with a copy
+of its driver, and a port balance by each group's earliest register
+(``TOP_PORT_EARLIEST``) goes with it. The top so built routes clean and
+its sign-off reads no clock slew miss, but the copies of the upper drivers
+put long wires on the nets above them, the routed clock comes 34 ps later
+than the estimate on which the clock stage repaired hold, and sign-off
+reads hold -36.4 ps at FF on 1,356 endpoints and a port register skew of
+72.3 ps, so both options are off by default (run 27).
+
 The build's top is run 26's, made by the same stages on the RTL frozen at
 commit f52de9d. Its detailed route took eight passes to no violation, the
 swap changed 679 cells (SLVT 8.2%), and its sign-off meets setup in every
 mode and corner (+10.3 ps at SS) and reads hold -4.1 ps at FF on one input
 path, a port register skew of 63.4 ps at SS on 8 registers, and slew over
 the limit at 5 pins at SS and on 2 clock pins at TT. The clock slew misses
-lie behind copies of leaf buffers that the clock stage's leaf split feeds
-through long wires from the net above.
+lie on the third-level tree nets described above.
 
 8. Modes, reset and test
 ========================

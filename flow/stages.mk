@@ -305,38 +305,40 @@ TOP_HOLD_MARGIN   ?= 10
 # tree as built.
 TOP_PORT_BALANCE  ?= 45
 # TOP_SCAN_FIRST_AT_MEAN = 1: each chain starts on its flop nearest the mean
-# clock arrival (the build's since run 23). TOP_GRT_HOLD_REPAIR = 1: hold
-# is repaired on the global route's parasitics too (flow/common/grt.tcl).
-# On run 22's placement that repair took hold there from -59.5 to +8.7 ps
-# with 990 buffers, and sign-off's port skew fell from 160.8 to 109.8 ps at
-# SS; on run 26's it put in 6 buffers and gave up (RSZ-0064), and sign-off
-# read hold -4.1 ps at FF. With a feed split (CTS_FEED_SLEW below) at four
-# loads, the global route's parasitics read -68.5 ps on 3,621 endpoints,
-# against +10.0 ps on the placement's, and the repair legalized every 40
-# buffers or so and had not ended after 20 minutes (trial of run 27), so
-# the build leaves it off. The global route reads the top's clock about
-# 30 ps later at SS than the placement estimate does, on run 26's tree as
-# on the new one.
+# clock arrival; TOP_GRT_HOLD_REPAIR = 1: hold is repaired on the global
+# route's parasitics too (flow/common/grt.tcl). Both are the build's since
+# run 23: on run 22's placement the global route's hold repair took hold
+# there from -59.5 to +8.7 ps with 990 buffers, and sign-off's port skew
+# fell from 160.8 to 109.8 ps at SS (the chains' first flops no longer
+# among the misses).
 TOP_SCAN_FIRST_AT_MEAN ?= 1
-TOP_GRT_HOLD_REPAIR    ?= 0
+TOP_GRT_HOLD_REPAIR    ?= 1
+# TOP_FEED_SLEW (ps) and TOP_PORT_EARLIEST = 1: run 27's trial, off in the
+# build. The clock stage splits every tree net of three loads or more whose
+# slowest input is over TOP_FEED_SLEW at SS on the placement estimate
+# (CTS_FEED_SLEW), so that the copies of the leaf split are fed through
+# short wires, and the port balance delays a group as far as its earliest
+# register needs (CTS_PORT_EARLIEST), both in flow/common/cts.tcl. Commit
+# ce02c6a built the top with both on (60 ps) and TOP_GRT_HOLD_REPAIR = 0:
+# the top routed clean and its sign-off read no clock slew miss, but hold
+# -36.4 ps at FF on 1,356 endpoints. The global route's hold repair was
+# left off there because on a trial tree (split at four loads) it started
+# at -68.5 ps on 3,621 endpoints and had not ended after 20 minutes.
+TOP_FEED_SLEW          ?=
+TOP_PORT_EARLIEST      ?= 0
 TOP_EARLY_GATE_LIFTS ?= 2
 TOP_CLOCK_WIRE_RC  = 3.51e-02 1.77e-01
 TOP_RUN16_ENV      = CLOCK_WIRE_RC='$(TOP_CLOCK_WIRE_RC)' SDC_AFTER_PARASITICS=1 \
                      CTS_EARLY_GATES='u_fetch_arbiter.g_slot*.u_gate.u_icg' CTS_EARLY_GATE_LIFTS=$(TOP_EARLY_GATE_LIFTS) \
                      GRT_SETUP_REPAIR=1 GRT_ALLOW_OVERFLOW=1
 
-# CTS_FEED_SLEW: the clock stage splits every tree net with three loads or
-# more whose slowest input is over 60 ps at SS on the placement estimate,
-# so that the copies of the leaf split are fed through short wires
-# (flow/common/cts.tcl). Without it the third-level nets along the spine
-# drove up to 21 leaf buffers over 130 um, and their farthest inputs saw
-# 373 ps of slew at SS once routed (run 26).
 TOP_ROUTE_ENV = $(TOP_ENV) BLOCK_LIBS_FAST=$(ENGINE_DIR)/cdec_engine_fast.lib \
-                CORNERS='slow fast' HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_LEAF_SPAN=45 CTS_FEED_SLEW=60 \
+                CORNERS='slow fast' HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_LEAF_SPAN=45 \
                 ENGINE_CLOCK_FILE=$(ENGINE_DIR)/cdec_engine_slow.clock CTS_CHAIN_STEP=18 CTS_PORT_BALANCE=$(TOP_PORT_BALANCE) \
                 SCAN_FIRST_AT_MEAN=$(TOP_SCAN_FIRST_AT_MEAN) GRT_HOLD_REPAIR=$(TOP_GRT_HOLD_REPAIR) \
                 SCAN_REORDER_FILE=$(TOP_DIR)/scan_chains.txt SCAN_ORDER_STEP=25 SYNC_FIRST='u_reset_sync.sync_first*' \
                 REPAIR_ON_PLACEMENT=1 MAX_FANOUT=32 GRT_ITERATIONS=60 ROUTE_END_ITER=$(ROUTE_END_ITER) REPORT_DIR=$(TOP_DIR)/reports-route \
+                $(if $(TOP_FEED_SLEW),CTS_FEED_SLEW=$(TOP_FEED_SLEW)) $(if $(filter 1,$(TOP_PORT_EARLIEST)),CTS_PORT_EARLIEST=1) \
                 $(if $(filter 1,$(TOP_RUN16)),$(TOP_RUN16_ENV))
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_scan.odb $(TOP_DIR)/scan_chains.txt $(ENGINE_DIR)/cdec_engine_slow.clock flow/common/cts.tcl

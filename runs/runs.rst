@@ -84,6 +84,8 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    26  engine, rebuilt, select timed  sign-off     +81.9    0        +2.0  0        0    same route as run 18; 45,124 endpoints; PASS
    26  top, repaired RTL (f52de9d)    global route -95.0    -951     +5.0  0        -    3,765 + 6 hold buffers; port ECO stops (EST-0104)
    26  top, routed and swapped        sign-off     +10.3    0        -4.1  0        0    30,961 cells, 679 swaps; port skew 63.4 ps, 8 regs
+   27  top, feed split (trial)        global route -130.9   -        -91.5 0        -    34 nets split; 2,182 hold buffers; no grt hold repair
+   27  top, feed split, routed        sign-off     +9.7     0        -36.4 0        -    31,176 cells; hold misses 1,356; port skew 72.3 ps; not the build
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
@@ -184,3 +186,9 @@ The records are:
   RTL, and their sign-off (engine PASS; top setup met, hold -4.1 ps at FF
   on one input path, port skew 63.4 ps on 8 registers, clock and signal
   slew misses behind leaf buffer copies).
+- ``27_feed_split_trial.rst``: the cause of run 26's clock slew misses
+  (overloaded third-level tree nets along the spine, with the leaf split's
+  copies on them), a clock stage feed split that mends it, and the top
+  laid out with it: no clock slew miss, but hold -36.4 ps at FF on 1,356
+  endpoints and port skew 72.3 ps, because the routed clock came 34 ps
+  later than the placement estimate; left off, the build stays run 26's.

@@ -232,6 +232,15 @@ if {[info exists ::env(CTS_LEAF_SPAN)]} {
 # loads is left as it is: its slow input is the end of one long wire, which
 # a split would only move up a level, and with two-load nets split as well
 # the rounds went on past twelve (trial of run 27).
+#
+# The split mends the slew but not the timing. At the top (run 27, 34 nets
+# split at 60 ps) no clock pin or clock buffer input broke a limit once
+# routed, but the copies of the upper drivers put long wires on the nets
+# above them, which the placement estimate reads too fast: the global
+# route read the registers' mean clock 65 ps later at SS than the estimate
+# (30 ps on the tree without the split), and sign-off read hold -36.4 ps
+# at FF on 1,356 endpoints, the engines' outputs into the top's FIFOs. No
+# build sets CTS_FEED_SLEW.
 if {[info exists ::env(CTS_FEED_SLEW)]} {
   proc tree_buffer_net {inst} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -1261,12 +1270,14 @@ if {[info exists ::env(CTS_PORT_BALANCE)] && $::env(CTS_PORT_BALANCE) > 0} {
       set latest [lindex $offs end]
       if {2 * [llength $members] >= [registers_below $head]} {
         set targets [list [list [head_clock_iterm $head] $group_off [$head getName]]]
-        # A group whose mean lies inside the window can still hold early
-        # registers outside it. The group is then delayed as far as its
-        # earliest register needs, unless that takes its latest one out at
-        # the other side; in that case the early registers are delayed
-        # one by one.
-        if {abs($group_off) <= $window && $earliest < -$window} {
+        # CTS_PORT_EARLIEST: a group whose mean lies inside the window can
+        # still hold early registers outside it. The group is then delayed
+        # as far as its earliest register needs, unless that takes its
+        # latest one out at the other side; in that case the early
+        # registers are delayed one by one. On the feed split's tree 107
+        # port registers stayed at up to -51.1 ps without it, and none
+        # with it (trial of run 27).
+        if {[info exists ::env(CTS_PORT_EARLIEST)] && abs($group_off) <= $window && $earliest < -$window} {
           set count [expr {int(ceil((-$earliest - $window) / $step))}]
           if {$latest + $count * $step <= $window} {
             set targets [list [list [head_clock_iterm $head] $earliest [$head getName]]]

@@ -35,11 +35,12 @@ windows) and 26 checks in all, and meets setup in
 every mode and corner (+10.3 ps at SS). It misses hold by 4.1 ps at FF on
 one input path (`count_ready`), the port register skew by 0.9 ps at SS on
 8 of 2,579 registers (63.4 ps against 62.5), the clock pin slew at TT on 2
-pins (259 ps against 60) and the slew limit at 5 pins at SS, where copies
-of leaf clock buffers made by the clock stage's leaf split are fed through
-long wires. These stand in `signoff/pending` with their causes and the
-earlier attempts (runs 22 to 26), and the own checks' misses stand in the
-same file under keys without a colon.
+pins (259 ps against 60) and the slew limit at 5 pins at SS. The clock
+misses come from the register tree's third-level nets along the spine,
+which drive up to 21 leaf buffers, the leaf split's copies among them,
+over up to 130 um (run 27). These stand in `signoff/pending` with their
+causes and the earlier attempts (runs 22 to 27), and the own checks'
+misses stand in the same file under keys without a colon.
 
 Stages that served earlier layouts stay in the tree and are off by
 default: the ECO of the routed top (`make top-eco`, runs 15 and 17, at
@@ -47,7 +48,12 @@ commits c4b2f2a and 8c4c9b3), and the port register and hold ECO stages
 on the routed layout (`TOP_ECO=1`, `TOP_ROUTE_CLEAN=1`, run 24, at commit
 2159e54). The port register edits in the global route stage
 (`TOP_GRT_PORT_ECO=1`) stop in their hold repair on the current top
-(runs 25 and 26).
+(runs 25 and 26). The clock stage's feed split and the port balance by
+each group's earliest register (`TOP_FEED_SLEW=60 TOP_PORT_EARLIEST=1
+TOP_GRT_HOLD_REPAIR=0`, the defaults at commit ce02c6a) clear every clock
+slew miss, but the routed clock then comes 34 ps later than the clock
+stage's estimate, and sign-off reads hold -36.4 ps at FF on 1,356
+endpoints and a port register skew of 72.3 ps (run 27).
 
 The table below gives the specification's targets against the measured
 figures, with the run that measured each (records in `runs/`). Routed
