@@ -155,13 +155,15 @@ Both options stay in the tree and are off (``TOP_FEED_SLEW`` and
 ``TOP_PORT_EARLIEST`` in ``flow/stages.mk``), and the global route's hold
 repair stays on, so the committed stages build run 26's top again. The
 layout of this run was not kept as the build. A second trial, the split
-at four loads with the port balance change, was started on five threads
-beside it and had not finished its detailed route when the session ended.
+at four loads with the port balance change (its global route read hold
+-88.0 ps, not repaired), was started on five threads beside it and was
+still in its detailed route when this record was written; it has no
+result here.
 
 A weakness of the flow was found on the way: the clock stage rewrites
 ``scan_chains.txt``, which is also its input, so a rerun of the clock
 stage alone starts from the previous run's chain order. This run redid
-the scan stitch stage first each time.
+the scan stitch stage before each clock stage.
 
 Next: the spine's register tree needs its long branches driven on purpose,
 for example by repeaters that the builder places and balances itself, or

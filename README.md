@@ -159,4 +159,6 @@ beside a 7-thread route fix and flat timing, and 15 min 42 s at commit
 route and drc, and 21 min 50 s at commit 5fc0cb5 at low priority beside
 three global route stages on a slower new machine, and 17 min 39 s at
 commit f52de9d beside an 8-thread detailed route and 16 min 20 s at
-commit 07ac3ee beside flat timing and drc, on a faster new machine.
+commit 07ac3ee beside flat timing and drc, on a faster new machine, and
+17 min 9 s at commit d1d3e9d at low priority beside a 5-thread detailed
+route.
