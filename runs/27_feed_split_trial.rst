@@ -155,10 +155,14 @@ Both options stay in the tree and are off (``TOP_FEED_SLEW`` and
 ``TOP_PORT_EARLIEST`` in ``flow/stages.mk``), and the global route's hold
 repair stays on, so the committed stages build run 26's top again. The
 layout of this run was not kept as the build. A second trial, the split
-at four loads with the port balance change (its global route read hold
--88.0 ps, not repaired), was started on five threads beside it and was
-still in its detailed route when this record was written; it has no
-result here.
+at four loads with the port balance change and the same stages after it,
+was routed on five threads beside it: its global route read the mean
+register clock 49.9 ps later at SS than the placement estimate (729.6
+against 679.7 ps) and hold -98.3 ps, not repaired; its detailed route
+took eight passes to no violation (15,695 ... 0, 1 h 59 min); and the
+threshold-voltage swap, on the flow's own extraction, read setup
++16.7 ps and hold -29.1 ps (TNS -3.4 ns; the three-load layout -29.9 ps,
+TNS -10.2 ns; run 26 +2.1 ps). It was not signed off.
 
 A weakness of the flow was found on the way: the clock stage rewrites
 ``scan_chains.txt``, which is also its input, so a rerun of the clock
