@@ -86,6 +86,7 @@ the worst over SS and FF (sign-off: over SS, TT and FF and every mode).
    26  top, routed and swapped        sign-off     +10.3    0        -4.1  0        0    30,961 cells, 679 swaps; port skew 63.4 ps, 8 regs
    27  top, feed split (trial)        global route -130.9   -        -91.5 0        -    34 nets split; 2,182 hold buffers; no grt hold repair
    27  top, feed split, routed        sign-off     +9.7     0        -36.4 0        -    31,176 cells; hold misses 1,356; port skew 72.3 ps; not the build
+   27  top, split at 4 loads (trial)  Vt swap      +16.7    0        -29.1 0        -    30,224 cells; flow's extraction; not signed off
    === ============================== ============ ======== ======== ===== ======== ==== ========================================
 
 The last placement of each level was timed in all three modes, as listed
